@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+readers who had no part in it, and each fault was shown with a failing case.
+Findings R1 to R13 come from that review and S1 to S3 from a second review of
+the changed plan. The plan and the specification were changed as the fix
+column states, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - Two queries of a flow one cycle apart. The second refills from the
+       stored refill time while taking the first one's forwarded credit, so
+       the refill is counted twice and a flow queried every cycle runs at two
+       to three times its rate.
+     - serious
+     - Every query sets the refill time to its own cycle. A query d cycles
+       behind one of its flow takes elapsed = d and that query's credit.
+     - bank bench, run pacing_forwarding (spacings 1 to 6)
+   * - R2
+     - ``core_rst_n`` falls while ``fb_valid`` is high. The source sees the
+       event taken, and the pin register is cleared at the same edge.
+       Separately, a query in the first cycle after reset reads pacing state
+       that the initializer has not yet written.
+     - serious
+     - Both ready outputs are registers cleared by the synchronized reset one
+       cycle before the logic behind them. ``pq_ready`` was added and stays
+       low until all banks are initialized. Queries not taken get no answer.
+     - top bench, runs core_reset_traffic and first_cycle_after_reset
+   * - R3
+     - A 22-bit true quotient is cut to 20 bits and passes the clamp, so a
+       flow on a nearly idle path slows down. A worst hop of zero divides by
+       zero.
+     - serious
+     - The product is compared with the divisor before the first step.
+       Overflow or a zero divisor takes the line rate. An event with no valid
+       hop is dropped at the top.
+     - bank bench, run divide_limits, and top bench, run hop_count_zero
+   * - R4
+     - The pacing stage held a 40-bit subtract, a 16 x 20 multiply and a
+       clamp, about 0.9 to 1.3 ns at SS against a stage of 654 ps.
+     - serious
+     - Elapsed count in a separate stage, refill product over two stages, and
+       the credit step as three parallel sums selected by sign. The answer
+       leaves the top 7 cycles after the query.
+     - placed timing at SS, bank (runs/), and top bench figure
+       ``pacing_latency_cycles`` at most 9
+   * - R5
+     - Three carry-propagate divider steps in one stage take about 1.1 ns at
+       SS.
+     - serious
+     - Two steps a stage on a 17-bit partial remainder, ten divider stages,
+       rate loop of 16 cycles.
+     - placed timing at SS, bank (runs/), and bank bench figure
+       ``rate_loop_cycles`` at most 18
+   * - R6
+     - A core reset during a ring read leaves the request pending through the
+       reset and serves it stale afterwards, or clears the read data while
+       the ring side samples it.
+     - moderate
+     - Reset status crosses each way. The node answers status 1 while the
+       core is in reset. The read-data register has no reset. The core side
+       acts only on a request that it has seen low after its reset. Minimum
+       reset length covers three ``ring_clk`` cycles.
+     - top bench, runs ring_core_reset and ring_reset (reset in each cycle
+       of the handshake)
+   * - R7
+     - The refill time wraps, and a flow idle that long sees a small elapsed
+       count and waits for credit that should be full.
+     - moderate
+     - The elapsed count saturates where the lowest rate fills the largest
+       cap. A scrubber brings idle flows' refill times forward on the array
+       that the query does not use.
+     - bank bench, runs idle_refill and scrub_wrap (reduced counter widths)
+   * - R8
+     - An event's masked write of one half of a rate copy word meets a query
+       of the partner flow at the same edge, and the partner's rate read is
+       undefined.
+     - moderate
+     - The macro must return the old word with masked-off bits unchanged,
+       which the integration notes require. The written half is forwarded.
+     - bank bench, run partner_collision
+   * - R9
+     - A flow whose feedback arrives more often than its base RTT never
+       re-bases, because each event writes its time.
+     - moderate
+     - The stored time is that of the last re-base.
+     - bank bench, run rebase_frequent
+   * - R10
+     - The stage budget counted the whole period as logic and left out the
+       flop's clock-to-output and setup and the macro's late launch.
+     - moderate
+     - Budgets re-derived (654 ps between flops, 510 ps from a macro) and
+       marked as estimates.
+     - placed timing at SS, bank and top (runs/)
+   * - R11
+     - Register-file clocks running free cost 3.2 mW a pin, and a bank's
+       SRAM alone would use most of the top's IR-drop share.
+     - moderate
+     - SRAM clocks gated by their enables. IR-drop split of 0.5% in a bank
+       and 2.5% in the top, with bumps modelled as spread source points.
+     - sign-off power and IR checks, bank and top (runs/)
+   * - R12
+     - Hold from the top's query register to the nearest bank at FF fails by
+       about 61 ps once the skew between the levels is counted.
+     - moderate
+     - The top's tree drives each bank clock pin early by the bank's
+       insertion delay, and the remaining skew is in the port budgets.
+     - flat hold timing at FF for each port of each instance, in the budget
+       record (runs/)
+   * - R13
+     - At 512 flows a macro column is 190 um in a core of about 146 um.
+     - minor
+     - None at 256 flows, which the sizing step chose. The larger size needs
+       four columns and a new outline.
+     - none at 256 flows
+   * - S1
+     - A credit kept in whole bytes loses the fraction of each refill. A flow
+       below one byte a cycle that is queried every cycle gains nothing per
+       query and is never granted.
+     - serious
+     - The credit keeps the 13 fraction bits of the rate (Q19.13).
+     - bank bench, run slow_flow (lowest rate queried every cycle)
+   * - S2
+     - A scrub reads a flow's word while a query of the flow is in flight,
+       and its full-credit write lands over the query's debit.
+     - moderate
+     - The scrub is cancelled when a query of its flow is in P3 to P6 or
+       written at the edge of its read, and writes at the queries' stage.
+     - bank bench, run scrub_collision (queries at each distance)
+   * - S3
+     - ``fb_ready`` forced low by the reset pin changes between edges, after
+       the source has sampled it, and ``pq_ready`` keeps taking queries in
+       the cycles before the reset reaches the banks.
+     - serious
+     - Both ready registers are cleared by the synchronized reset, one cycle
+       before the rest of the core domain, and depend on the reset pin
+       through no logic.
+     - top bench, run core_reset_ready (reset between edges, at minimum
+       length, from a random state)

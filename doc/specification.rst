@@ -1,0 +1,778 @@
+Rate control engine specification
+=================================
+
+The rate control engine turns switch feedback into a transmit rate for each
+flow of one 800 Gb/s NIC port, and paces the port's transmit scheduler against
+those rates. It holds 1,024 flow contexts in four identical bank partitions
+(``rce_bank``, instances ``u_bank0`` to ``u_bank3`` from west to east) under
+one top level (``rce_top``). The top normalizes each feedback event, reads the
+event's class parameters and queues the event to the bank that owns the flow.
+Each bank updates the rate of its flows and answers pacing queries for them.
+The process is ASAP7 and every memory is a kit macro.
+
+Every port and register, and the outcome where two requests meet on one
+address or resource, is given in the interface description
+(:doc:`interface`). This document gives the formats, the arithmetic, the
+pipelines, the resets, the floorplan and the clocking.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``FLOWS_PER_BANK``
+     - 256
+     - flow contexts in one bank (accepted 128 to 512)
+   * - ``INDEX_BITS``
+     - 8
+     - log2(``FLOWS_PER_BANK``), flow index inside a bank
+   * - ``FLOW_BITS``
+     - 10
+     - ``INDEX_BITS`` + 2, flow number at the top
+   * - ``EVENT_BUFFER_DEPTH``
+     - 8
+     - bank input buffer entries, and event credits of each bank
+
+The bank of flow ``f`` is ``f[1:0]`` and its index inside the bank is
+``f[FLOW_BITS-1:2]``, so consecutive flow numbers go to different banks.
+
+Inside a bank, flow index ``i`` selects array ``i[0]`` of each array pair. The
+rate state and pacing state words of the flow are at address ``i[7:1]`` of
+that array. The rate copy word is at address ``i[7:2]``, and the flow takes
+half ``i[1]`` of it (bits 31:0 for half 0, bits 63:32 for half 1). The other
+flow of the same word is the flow's partner, index ``i ^ 2``.
+
+The sizing step chose ``FLOWS_PER_BANK`` = 256 (see `Size`_).
+
+Number formats
+--------------
+
+All quantities are unsigned fixed point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - format and unit
+   * - rate
+     - 20
+     - Q7.13 bytes per ``core_clk`` cycle, one unit is 1.162 Mb/s at 1.19 GHz
+   * - line rate (reset value)
+     - 20
+     - 688,128, which is 84.0 bytes a cycle (800 Gb/s at 1.19 GHz is 84.03)
+   * - utilization (hop and worst hop)
+     - 16
+     - Q4.12, 4,096 is a utilization of 1.0
+   * - target utilization (eta)
+     - 8
+     - Q0.8, 243 is 0.949
+   * - additive step
+     - 10
+     - units of 4 rate units (4.65 Mb/s)
+   * - credit
+     - 32
+     - Q19.13 bytes
+   * - burst cap
+     - 16
+     - bytes
+   * - packet length
+     - 14
+     - bytes
+   * - event timestamp
+     - 32
+     - ns, free running, wraps
+   * - coarse time
+     - 13
+     - timestamp bits 20:8, units of 256 ns, wraps after 2.10 ms
+   * - base RTT
+     - 8
+     - units of 256 ns (256 ns to 65.3 us)
+   * - refill time
+     - 32
+     - ``core_clk`` cycles of the bank's own cycle counter, wraps after 3.61 s
+
+Feedback event
+--------------
+
+A feedback event is 256 bits on ``fb_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - flow
+     - flow number, bits above ``FLOW_BITS`` are ignored
+   * - 19:12
+     - class
+     - class table entry
+   * - 22:20
+     - hops
+     - number of valid hops, 6 and 7 are taken as 5
+   * - 23
+     - reserved
+     - ignored
+   * - 55:24
+     - timestamp
+     - ns
+   * - 56+40h+19 : 56+40h
+     - queue length of hop h
+     - bytes (h = 0 to 4)
+   * - 56+40h+35 : 56+40h+20
+     - link utilization of hop h
+     - Q4.12
+   * - 56+40h+39 : 56+40h+36
+     - link speed code of hop h
+     - the link runs at 25 Gb/s times 2 to the power of the code
+
+Hop h is valid when h is below the hop count. An event with a hop count of 0
+carries no valid hop. It is accepted at the pins and then discarded by the
+top, so it changes no state.
+
+Class word
+----------
+
+The class table holds 256 words of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - base_rtt
+     - base RTT, units of 256 ns
+   * - 23:8
+     - recip
+     - normalization reciprocal, see below
+   * - 31:24
+     - eta
+     - target utilization, Q0.8
+   * - 41:32
+     - step
+     - additive step, units of 4 rate units
+   * - 63:42
+     - reserved
+     - stored and read back, not used
+
+Software sets ``recip`` to round(2^24 / B), where B is the number of bytes in
+flight at 25 Gb/s over the base RTT (3.125 bytes per ns times the RTT in ns).
+For an 8 us RTT, B is 25,000 bytes and ``recip`` is 671. The class table has
+no reset value, so software writes every class that events will use before it
+sends them.
+
+Hop normalization and worst hop
+-------------------------------
+
+For each valid hop h the top computes
+
+.. code-block:: text
+
+   norm[h] = min((qlen[h] * recip) >> (12 + speed[h]), 65535)
+   u[h]    = min(util[h] + norm[h], 65535)
+
+and the worst-hop utilization ``U`` is the largest ``u[h]`` over the valid
+hops. A queue of one bandwidth-delay product on a 25 Gb/s link adds 1.0
+(4,096). The product is 36 bits and the shift is applied before saturation.
+
+Queue entry
+-----------
+
+The top queues each event to its bank as one 64-bit entry. The fields fit at
+``FLOWS_PER_BANK`` = 512.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - source
+   * - 8:0
+     - index
+     - flow index inside the bank, upper bits zero
+   * - 24:9
+     - U
+     - worst-hop utilization
+   * - 37:25
+     - time
+     - coarse time, event timestamp bits 20:8
+   * - 45:38
+     - base_rtt
+     - class word
+   * - 53:46
+     - eta
+     - class word
+   * - 63:54
+     - step
+     - class word
+
+Rate state word
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 19:0
+     - current
+     - current rate, the rate that pacing uses
+   * - 39:20
+     - target
+     - target rate, the current rate at the last re-base
+   * - 42:40
+     - stage
+     - increase stage, saturates at 7
+   * - 55:43
+     - rebase_time
+     - coarse time of the event that last re-based the target
+   * - 56
+     - fresh
+     - no event has updated the flow since initialization
+   * - 63:57
+     - zero
+     -
+
+Pacing state word
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - credit
+     - Q19.13 bytes, never above the burst cap, so bits 31:29 are zero
+   * - 63:32
+     - refill_time
+     - cycle count of the flow's last query or scrub
+
+Rate update
+-----------
+
+The bank computes the flow's new rate from the queue entry, its rate state
+word and the configuration (``line`` is ``cfg_line_rate``, ``max_stage`` is
+``cfg_max_stage``):
+
+.. code-block:: text
+
+   eta12    = eta << 4
+   product  = target * eta12                                  32 bits
+   overflow = (U == 0) or ((product >> 20) >= U)
+   quotient = overflow ? line : product / U                   20 bits
+   multiply = (U >= eta12) or (stage >= max_stage)
+   base     = multiply ? quotient : target
+   new      = min(max(base + 4 * step, 1), line)
+   rebase   = fresh or (((time - rebase_time) mod 2^13) >= base_rtt)
+
+   current  = new
+   fresh    = 0
+   if rebase:
+       target      = new
+       rebase_time = time
+       stage       = multiply ? 0 : min(stage + 1, 7)
+
+The multiply scales the target rate, which is the current rate at the last
+re-base. A flow that gets feedback many times in one base RTT therefore
+applies one RTT's worth of correction, not one per event. The stored time
+changes only at a re-base, so frequent feedback cannot hold the re-base off.
+
+Overflow covers both faults of the division. A quotient of 2^20 or more does
+not fit the rate, and a worst hop of zero (an idle path) has no quotient. Both
+take the line rate before the step and the clamp, so a flow on an idle path
+goes to the line rate. The comparison ``(product >> 20) >= U`` is exact
+because ``product / U >= 2^20`` holds exactly when it does.
+
+The coarse time difference is taken modulo 2^13. A timestamp older than the
+stored one, or one more than 2.10 ms later that aliases below the base RTT, is
+handled by this rule alone: an older timestamp reads as a large difference
+and re-bases, and an aliased one waits for the next event. The rate never
+falls below one unit, so the scrubber's full refill (below) holds for every
+flow.
+
+Division
+--------
+
+The quotient is produced by a radix-2 shift-and-subtract divider, two quotient
+bits in each of ten stages. With ``product < U * 2^20`` the partial remainder
+stays below ``U`` and fits 17 bits:
+
+.. code-block:: text
+
+   r = product >> 20
+   for k = 19 down to 0:
+       r = (r << 1) | product[k]
+       if r >= U: r = r - U, q[k] = 1 else q[k] = 0
+
+A step is a 17-bit subtraction and a select, so two steps fit a stage (see
+`Timing budget`_). One step a stage would make the rate loop 26 cycles.
+
+Bank event pipeline
+-------------------
+
+Each register below is one ``core_clk`` stage. An event is sampled into the
+input buffer at the bank pins at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - contents
+   * - E1
+     - input buffer, 8 entries, written from the pins
+   * - E2
+     - issued event, the rate state array samples its address
+   * - E3
+     - rate state word, or the word written by an earlier event of the flow
+   * - E4, E5
+     - product of the target rate and eta12
+   * - E6 to E15
+     - divider, two quotient bits a stage, overflow flag carried
+   * - E16
+     - new word: step, clamp, re-base and increase stage
+   * - E17
+     - rate state write and rate copy half-word write launched
+
+The event at the head of the buffer issues into E2 unless an event of the same
+flow is in E2 to E16. An event that cannot issue holds the head, and the
+events behind it wait too, so the bank keeps the order of its events. An event
+can issue at the edge that loads the earlier event of its flow into E17.
+The arrays return the old word when a word is read at the edge that writes
+it, so E3 takes the word from E17, or from a copy of E17 one cycle older,
+where the flow matches, and from the array otherwise.
+
+With no waiting, an event sampled at edge 0 issues at edge 1 and its write is
+launched at edge 16 and done at edge 17. The next event of the same flow,
+held at the head of the buffer, issues at edge 16. The rate loop is therefore
+16 cycles, against the requirement of 18. The new rate is in the rate copy at
+edge 17, and a query sampled into P2 at edge 17 takes it by forwarding (see
+`Bank pacing pipeline`_).
+
+The buffer returns one event credit (``ev_credit`` high for one cycle) for
+each event that issues. After reset it returns its eight credits, one a cycle,
+once initialization is done. It returns none while it is in reset or
+initializing.
+
+Bank pacing pipeline
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - contents
+   * - P1
+     - query at the bank pins
+   * - P2
+     - pacing state and rate copy arrays sample the address, the query's
+       cycle count ``now`` is taken, same-flow compare
+   * - P3
+     - elapsed cycles, rate and credit, each stored or forwarded
+   * - P4, P5
+     - refill product, two stages
+   * - P6
+     - credit step, grant and debit; the answer register at the bank pins,
+       which also launches the pacing state write
+
+Each query sets its flow's refill time to its own ``now``. The query in P2 is
+compared with the queries d = 1 to 5 cycles ahead of it (in P3 to P6, and the
+one whose write was done at the edge that loaded P2). For the nearest match,
+the elapsed count is d and the credit is that query's result, taken when the
+query reaches P6 from P6 itself (d = 1) or from a delay line of P6 results
+(d = 2 to 5). With no match, the elapsed count is ``now - refill_time``
+modulo 2^32, and the credit is the stored one. The elapsed count saturates at
+2^29 - 1, at which the lowest rate (one unit) refills a 64 kB cap.
+
+.. code-block:: text
+
+   refill = min(elapsed * rate, 2^32 - 1)
+   sum    = credit + refill
+   full   = min(sum, cap << 13)
+   grant  = full >= (len << 13)
+   credit = grant ? full - (len << 13) : full
+   refill_time = now
+
+The credit step computes the three sums in parallel and selects by sign, so
+the one-cycle credit loop through P6 fits one stage. A flow queried every
+cycle at rate r gains exactly r each cycle, and its credit has all 13 fraction
+bits of the rate, so a flow at the lowest rate is still paced at its rate.
+
+The rate is the flow's half of the rate copy word, limited to
+``cfg_line_rate``. A rate copy write done at
+the edge that loads P2 is forwarded when it is the query's own flow, so every
+query sees the rates written up to and including that edge. The answer gives
+the rate that the refill used in ``pa_rate``.
+
+Scrubber
+~~~~~~~~
+
+The refill time wraps after 3.61 s. A scrubber visits every flow much more
+often than that, so that an idle flow never sees a wrapped elapsed count. In
+each cycle it may use the pacing array that the query entering P2 does not
+use, or either array when no query enters. It keeps one
+walk pointer for each array and runs down the pipeline beside the query:
+
+* it reads the flow's pacing word at P2,
+* it is cancelled if the flow matches any query in P3 to P6 or the one
+  written at that edge, whose write would otherwise be overwritten,
+* if the elapsed count has reached its saturation value (2^29 - 1), it writes credit
+  ``cap << 13`` and refill time ``now`` from P6, otherwise it writes nothing.
+
+Its writes use the other array's write port at the same stage as the
+queries, so they stay in order with the queries of the same flow behind it. A
+query that reads the old word before a scrub's write lands computes the same
+full credit, because its elapsed count has saturated too, and its own write
+lands after the scrub's.
+
+If every query of a bank goes to one array, that array gets no scrub slot. When
+an array has had no slot for 2^16 cycles, the bank raises ``scrub_hold``
+until it gets one. The top then holds ``pq_ready`` low, which frees a cycle.
+Each array is walked in at most 128 x 2^16 cycles (7 ms), far within the
+wrap. The counter widths are parameters, so the scrubber can be tested at
+reduced widths.
+
+Top event path
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - contents
+   * - T1
+     - event at the west pins, taken when ``fb_valid`` and ``fb_ready``
+   * - T2
+     - class table samples the class address
+   * - T3
+     - class word and hop fields
+   * - T4, T5
+     - hop products, five lanes
+   * - T6
+     - normalized hop utilization ``u[h]``, invalid hops zero
+   * - T7, T8
+     - worst-hop compare tree, three pairs then the final compare
+   * - T9
+     - queue entry, the bank queue's write launched
+
+An event with a hop count of 0 is dropped at T2. ``fb_ready`` is a register.
+Each bank has a reservation count of the events sampled at T1 for it that
+have neither left its queue nor been dropped. ``fb_ready`` is high in a cycle
+when every count, after the previous edge's changes, is at most 63, so one
+more event always fits the 64-entry queue.
+
+Each bank queue sends to its bank while it has credit and an entry. An entry
+written at edge n (T9 loaded at edge n - 1) can be read at edge n + 1. Its
+word then passes a register in the west column, a register in the south
+strip beside the bank, and the bank's input buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step, with no waiting
+   * - 0
+     - event sampled at T1
+   * - 8
+     - T9 loaded, queue write launched
+   * - 10
+     - queue read, one credit taken
+   * - 13
+     - event in the bank's input buffer (bank edge 0)
+   * - 14
+     - event issues into E2, ``ev_credit`` register set
+   * - 16
+     - credit returned to the queue's counter
+   * - 29
+     - rate state and rate copy writes launched (E17)
+   * - 30
+     - writes done, a query sampled at T1q at edge 28 sees the new rate
+
+The credit loop is six cycles, within the eight credits, so a queue can send
+every cycle.
+
+A ring access to the class table takes ``fb_ready`` low for one cycle and uses
+the table in the cycle that this frees, so no event waits. The throughput
+target is measured without ring traffic.
+
+Top pacing path
+---------------
+
+``pq_valid``, ``pq_flow`` and ``pq_len`` are sampled into the top's query
+register T1q at the north pins when ``pq_ready`` is high. T1q drives every
+bank's query port, with ``pq_valid`` only to the flow's bank. The answers of
+the four banks are merged into the top's answer register beside the north
+pins, with ``pa_flow`` from a delay line of T1q. A query sampled at edge 0 is
+in P1 at edge 1, P6 at edge 6 and at the pins from edge 7, two cycles within
+the requirement of 9. All banks have the same latency, so the answers keep
+the order of the queries.
+
+``pq_ready`` is a register. It is high when every bank has finished
+initialization, no bank raises ``scrub_hold`` and the core is not in reset. A
+query sampled while it is low gets no answer.
+
+Register ring
+-------------
+
+The ring node runs on ``ring_clk`` beside the ring pins. A frame is one
+``ring_clk`` cycle with ``ring_in_valid`` high and 64 bits on
+``ring_in_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - data
+     - write data, or read data in a response
+   * - 43:32
+     - address
+     - register word address
+   * - 49:44
+     - node
+     - target node, compared with ``ring_node_id``
+   * - 50
+     - write
+     - 1 for a write, 0 for a read
+   * - 51
+     - response
+     - 0 for a request, 1 for a response
+   * - 53:52
+     - status
+     - in a response: 0 done, 1 core in reset, 2 no such register, 3 busy
+   * - 63:54
+     - tag
+     - carried unchanged from request to response
+
+Frames that are responses, or requests for another node, pass to
+``ring_out`` one ``ring_clk`` cycle later, unchanged. A request for this node
+is taken off the ring. The node serves one request at a time, from taking it
+until the core side's acknowledge has fallen. A request that arrives
+meanwhile is answered with status 3 in its own slot. A served request's
+response is sent in the first cycle whose incoming slot is empty, so the ring
+master must leave empty slots for responses. A response carries the request's
+address, node, direction and tag, and its data is the read data for a read
+with status 0 and the request's data otherwise. While no frame leaves,
+``ring_out_valid`` and ``ring_out_data`` are 0. After a ring reset ends, the
+ring master waits four ``ring_clk`` cycles before it sends frames.
+
+When the core domain is in reset, as seen through its synchronized reset
+status, the node answers with status 1 in the request's own slot, whatever
+the address, and starts no handshake.
+Otherwise it starts a four-phase handshake with the core domain: it holds the
+address, data and direction stable, raises a request, and waits for the
+acknowledge. The core side synchronizes the request with two flops, performs
+the access once, loads the read-data register (which has no reset) and raises
+the acknowledge. The ring side synchronizes it with two flops, sends the
+response with the read data, lowers the request and waits for the acknowledge
+to fall before it starts another handshake.
+
+If the core domain enters reset while a handshake is under way, the ring node
+ends the access with status 1 and lowers its request. A write may then have
+taken effect or not. The core side, after its reset, acts on a request only
+after it has seen the request low, so a request from before the reset is
+never served late. If the ring domain is reset, its request falls, and the
+core side completes or drops the access and lowers its acknowledge.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide and live in the core domain, reset by
+``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``id``
+     - read
+     - 0x00524345
+     - engine identifier
+   * - 0x001
+     - ``status``
+     - read
+     -
+     - bits 3:0 bank ready, 4 ``pq_ready``, 5 ``fb_ready``
+   * - 0x002
+     - ``line_rate``
+     - read, write
+     - 688,128
+     - bits 19:0 line rate
+   * - 0x003
+     - ``max_stage``
+     - read, write
+     - 5
+     - bits 2:0 maximum increase stage
+   * - 0x004
+     - ``burst_cap``
+     - read, write
+     - 16,384
+     - bits 15:0 burst cap in bytes
+   * - 0x200 + 2e
+     - ``class_low[e]``
+     - read, write
+     - none
+     - bits 31:0 of class word e (e = 0 to 255)
+   * - 0x201 + 2e
+     - ``class_high[e]``
+     - read, write
+     - none
+     - bits 63:32 of class word e
+
+A write of ``class_low[e]`` is held in a staging register. A write of
+``class_high[e]`` writes the class table with the staged low half, so software
+writes the low half first. The staging register is cleared by the core
+reset. Reads of either half read the table. Unused bits read as zero, writes
+to ``id`` and ``status`` are ignored and answered with status 0, and any other
+address answers with status 2.
+
+``line_rate``, ``max_stage`` and ``burst_cap`` are static while traffic runs.
+The banks initialize right after reset, from the reset values. Software then
+writes the registers before traffic starts. Every query paces at the lower of
+the flow's rate and ``line_rate``, so a lowered line rate bounds every flow at
+once, and every rate update clamps to it. ``burst_cap`` applies at each
+query. ``line_rate`` must be at least 1.
+
+Initialization
+--------------
+
+After its reset ends, each bank writes every word of its six arrays, one
+address of each array a cycle, for ``FLOWS_PER_BANK`` / 2 cycles:
+
+* rate state: current and target at ``cfg_line_rate``, stage 0, rebase time 0,
+  fresh 1,
+* pacing state: credit ``cfg_burst_cap << 13``, refill time 0, and the cycle
+  counter starts at 0,
+* rate copy: both halves at ``cfg_line_rate``.
+
+It then raises ``bank_ready``, returns its event credits and starts its
+pacing pipeline and scrubber.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, asynchronously to
+either clock. Every register uses a synchronous reset from its domain's reset
+synchronizer, because the kit's scan flops have no asynchronous reset.
+
+``core_rst_n`` passes a two-flop synchronizer. Its output clears the two ready
+registers, ``fb_ready`` and ``pq_ready``, first. One cycle later a further
+register resets the rest of the top's core domain, and a register beside each
+bank drives the bank's ``core_rst_n``, which the bank registers again at its
+pin. So a port stops accepting transfers before the logic behind it is reset,
+and neither ready output depends on the reset pin through logic.
+
+A core reset alone clears the top's pipelines, bank queues, credit counters
+and configuration registers, and every bank's pipelines. Events and queries
+in flight are lost and get no answer. The class table, the bank queues'
+storage and the state arrays keep their contents, and each bank initializes
+its arrays again. The ring node keeps working and answers with status 1 while
+the core is in reset.
+
+``ring_rst_n`` passes a two-flop synchronizer on ``ring_clk``. A ring reset
+alone clears the ring node. A frame in the node is lost, and the core side
+completes or drops a started access. The core domain keeps working.
+
+Each domain's reset status is synchronized into the other with two flops.
+
+Each reset must stay low for at least 20 ns and at least 16 ``core_clk``
+cycles. That covers three ``ring_clk`` cycles for the ring side to see a core
+reset and lower its request, the two-flop synchronizers on both sides, and
+the core pipelines' reset stages.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the core period is 840 ps. Less 25 ps
+of setup uncertainty, the 5% derate on the remaining 815 ps, and the scan
+flop's 85 ps clock-to-output and 39 ps setup, a stage between flops has about
+654 ps of logic and wire. A stage launched by a register file starts about
+240 ps late (218 ps with the 10% derate of a typical-only view) and has about
+510 ps. These figures rest on typical-only SRAM views and are estimates.
+
+The pacing pins leave 840 - 546 - 25 = 269 ps inside the top for each of the
+input and output, so T1q and the answer register sit within about 30 um of
+the north pins. The bank port budgets are one set for all four instances, set
+by the farthest bank for maximum delays and the nearest for minimum delays,
+and they include the clock skew between the levels.
+
+Clocking
+--------
+
+``core_clk`` at 840 ps and ``ring_clk`` at 5 ns are asynchronous to each
+other. In scan shift mode both run at 10 ns. Every clock gate is an
+integrated clock gate behind ``rce_clock_gate``, with its test enable on
+``scan_en``. Each register file's read and write clocks, and the class table's
+clock, are gated by their own enables, because the kit's Liberty charges
+1.345 pJ on every clock edge. Synchronizers sit behind ``rce_sync``.
+
+The top's tree drives each bank's clock pin early by the bank's insertion
+delay, so that the mean clock arrival at the bank's registers lies within
+15 ps of the top's. Port registers lie within 42 ps of their level's mean.
+
+Scan
+----
+
+Scan is mux-D, with a 100 MHz shift clock on both clock pins. Each bank has
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on ``core_clk``. The
+top has 20 chains: chains 0 to 15 pass through the banks (chain ``4b + c`` is
+chain c of bank b), chains 16 to 18 are the top's own ``core_clk`` registers
+and chain 19 its ``ring_clk`` registers. Chains stay within one clock domain,
+so no lockup latch is needed. The RTL declares the scan ports and ties the
+outputs of chains that are stitched after synthesis low.
+
+Floorplan
+---------
+
+The bank is 1:2 (width to height). Its six register files stand in two
+columns flush with the west and east core edges, pins facing the center: the
+west column holds array 0 of each pair, mirrored (MY), the east column holds
+array 1 (R0). From south to north each column holds a rate state array
+(33.6 um), a rate copy array (28.0 um) and a pacing state array (33.6 um),
+95.2 um in all. The event pipeline fills the south half, under the event
+pins, and the pacing pipeline the north half, under the pacing and
+configuration pins. Signals use M1 to M6, and the supply pins are M6 straps.
+
+The top is about 2.4:1. The four banks stand in one row with channels of at
+most 12 um between them. The top's own logic takes an L: a west column with
+the feedback ingress, class table, hop lanes and the four bank queues, a
+south strip that carries the event buses and the clock trunk to the banks'
+south pins, and a north strip with the query and answer registers at the
+middle of the north edge and the configuration bus. The ring node and the
+configuration registers sit in the south-west corner beside the ring pins.
+Top signals use M1 to M7, and M8 and M9 carry the power mesh.
+
+Size
+----
+
+The sizes below are measured by synthesis. The bank estimate is 21,000 cells
+and the top's own logic 15,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FLOWS_PER_BANK``
+     - bank cells
+     - top cells
+     - macros
+   * - 256
+     - to be measured
+     - to be measured
+     - 29
