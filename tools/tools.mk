@@ -1,0 +1,50 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+SIM ?= poppy
+
+# synthesis
+synth_command = $(SYNTH) --run-record $(LEVEL_DIR)/synth.record.json tools/synth.tcl
+
+# layout, one script a stage, quiet but for the end of a failed log
+pnr_report = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(LEVEL_DIR)/$(1).log $(2)
+pnr_command = $(call pnr_report,$(1),$(2)) > /dev/null || (tail -20 $(LEVEL_DIR)/$(1).log; exit 1)
+
+# equivalence of a netlist with the RTL, scan held off and the scan outputs taken off both sides; the checker
+# refuses paths through a link and inputs in its own folder, so it runs in the real folder with inputs one below
+EQUIV_DIR = $(shell realpath -m $(BUILD))/$(LEVEL)/equivalence
+define equiv_run
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+$(SYNTH) ref --top $(LEVEL) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+python3 scripts/remove_port.py $(1) $(EQUIV_DIR)/inputs/netlist.v $(LEVEL) scan_out
+cp -r $(LEVEL_DIR)/stages $(EQUIV_DIR)/inputs/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+  "verilog_design1_top: '$(LEVEL)'" \
+  "verilog_design2_top: '$(LEVEL)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['core_clk']" \
+  "constants: {scan_en: 0}" \
+  "hints: ['inputs/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 1800" \
+  "report_json: report.json" \
+  > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || (tail -20 equivalence.log; exit 1)
+tail -3 $(EQUIV_DIR)/equivalence.log
+endef
+space := $(empty) $(empty)
+comma := ,
+
+# wire estimates of the router's placer and repair follow the extraction rules
+ESTIMATE_HOOK := tools/hooks/estimate.tcl
+export ESTIMATE_HOOK
+
+# messages of a constraint that matches nothing
+unmatched_constraint_pattern := Warning: \[SDC-002\]|\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
