@@ -1,0 +1,132 @@
+Port budgets
+============
+
+Bank ports
+----------
+
+The four bank instances share one abstract and one set of port budgets. Every
+bank input is registered at its pin and every output leaves a register, so a
+budget covers the wiring and buffers of the top between a top register and the
+bank pin. The budgets are given in the bank's constraints
+(``constraints/rce_bank.func.sdc`` and ``rce_bank.shift.sdc``) and count from
+the mean clock arrival at the bank's registers.
+
+A maximum delay is set by the bank that lies farthest from the top register of
+its interface, and a minimum delay by the nearest one. Both include the clock
+skew between the levels. The top's tree drives each bank clock pin early by the
+bank's insertion delay, so the two means lie within 15 ps of each other, and
+each port register lies within 42 ps of its own level's mean (see Clocking in
+the specification). A top register can therefore be clocked 57 ps early or late
+against the bank's mean. Its launch is taken 57 ps late for a maximum input
+delay and 57 ps early for a minimum one. For an output the capture is taken
+57 ps early for the maximum and 57 ps late for the minimum.
+
+These first budgets rest on the planned top floorplan and on the figures below.
+They are estimates. They are changed once from the flat timing of the placed
+top.
+
+Planned distances
+~~~~~~~~~~~~~~~~~
+
+The planned top is 360 x 150 um. The banks are 62 x 124 um and stand in one row
+with 12 um channels, east of a 76 um west column. Each bank has its own event,
+reset and credit registers in the south strip beside it. The query register T1q
+and the answer register sit at the middle of the north edge. The configuration
+registers sit in the south-west corner and reach the banks over the north
+strip. Distances are Manhattan, from the top register to the bank pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - top register
+     - farthest pin
+     - nearest pin
+   * - events, reset, credit, scan
+     - south strip beside the bank
+     - 40 um
+     - 5 um
+   * - pacing query and answer, ``scrub_hold``
+     - middle of the north edge
+     - 175 um (``u_bank3``)
+     - 10 um (``u_bank1``)
+   * - configuration
+     - south-west corner
+     - 455 um (``u_bank3``)
+     - 180 um (``u_bank0``)
+   * - ``bank_ready``
+     - ``pq_ready`` at the north edge, status in the south-west corner
+     - 286 um (``u_bank3``)
+     - 90 um (``u_bank0``)
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner (SS)
+     - fast corner (FF)
+   * - register clock to output
+     - 85 ps
+     - 25 ps
+   * - register setup or hold
+     - 39 ps setup
+     - 3 ps hold
+   * - buffered wire on M4 and M5
+     - 0.75 ps/um
+     - 0.40 ps/um
+   * - merge of the four banks (answers, ready)
+     - 30 ps
+     - 10 ps
+
+The wire figures come from a BUFx4 stage that drives 60 um of M4 or M5 (45 ps
+at SS, 23 ps at FF). The slow corner figures of the register are those of the
+specification's Timing budget. The outside path takes the 5% derate, late for a
+maximum and early for a minimum. Each result is rounded outwards to 5 ps.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - max (ps)
+     - min (ps)
+     - derivation
+   * - ``core_rst_n``, ``ev_valid``, ``ev_data``, ``scan_in``
+     - 180
+     - -35
+     - max 57 + 1.05 (85 + 0.75 x 40), min -57 + 0.95 (25 + 0.40 x 5)
+   * - ``ev_credit``, ``scan_out``
+     - 130
+     - -60
+     - max 57 + 1.05 (0.75 x 40) + 39, min 0.95 (0.40 x 5) - 3 - 57
+   * - ``cfg_line_rate``, ``cfg_max_stage``, ``cfg_burst_cap``
+     - 505
+     - 35
+     - max 57 + 1.05 (85 + 0.75 x 455), min -57 + 0.95 (25 + 0.40 x 180)
+   * - ``pq_valid``, ``pq_flow``, ``pq_len``
+     - 285
+     - -30
+     - max 57 + 1.05 (85 + 0.75 x 175), min -57 + 0.95 (25 + 0.40 x 10)
+   * - ``pa_valid``, ``pa_grant``, ``pa_rate``, ``scrub_hold``
+     - 270
+     - -50
+     - max 57 + 1.05 (0.75 x 175 + 30) + 39, min 0.95 (0.40 x 10 + 10) - 3 - 57
+   * - ``bank_ready``
+     - 355
+     - -20
+     - max 57 + 1.05 (0.75 x 286 + 30) + 39, min 0.95 (0.40 x 90 + 10) - 3 - 57
+
+An input budget leaves the bank the rest of the 815 ps that the period leaves
+after the setup uncertainty. The configuration inputs leave the least, 310 ps,
+which covers the input buffer and the wire to a pin register placed within
+30 um of its pin. The configuration is static while traffic runs, but it is
+timed as ordinary data and has no exception.
+
+A negative minimum means that data may change before the bank's mean clock
+edge. The bank's own hold repair covers it at the pin registers. In shift mode
+the same budgets hold against the 10 ns shift clock.

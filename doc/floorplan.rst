@@ -1,0 +1,261 @@
+Top floorplan
+=============
+
+The top level ``rce_top`` holds the four bank instances in one row, west to
+east, and wraps its own logic around them in an L. A west column holds the
+feedback ingress, the class table, the hop lanes and the four bank queues. A
+south strip under the banks carries the event buses and the clock trunk to the
+banks' south pins. A north strip over the banks carries the configuration bus
+and the pacing query and answer buses, with the pacing registers at the middle
+of the north edge. The ring node and the configuration registers sit in the
+south-west corner beside the ring pins.
+
+Over a bank the top can route only on M7, which runs north to south, because
+the bank abstract blocks M1 to M6 and M8 and M9 carry the power mesh. Every
+east-west bus therefore runs in one of the two strips, and the strip heights
+follow from the bus widths.
+
+The figures below rest on the abstract of the placed bank and on the placed
+top. They are estimates until the bank is routed and its final abstract is
+read.
+
+Outline
+-------
+
+The outline is built from the bank abstract, the two strip heights and the
+aspect ratio of 2.4. The height is the sum of the south strip, the bank and the
+north strip, rounded up to whole rows (0.27 um). The width is 2.4 times the
+height, rounded to whole sites (0.054 um). The banks, the three channels and a
+small east margin are taken from the width, and the west column takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - bank abstract
+     - 58.104 x 114.480 um
+     - placed bank, 54% utilization at 1:2
+   * - south strip
+     - 14.04 um (52 rows)
+     - event buses, see below
+   * - north strip
+     - 11.88 um (44 rows)
+     - pacing registers, see below
+   * - die and core
+     - 336.960 x 140.400 um
+     - 520 rows of 6,240 sites, aspect 2.400
+   * - channels
+     - 10.78, 10.82 and 10.78 um
+     - 10.8 um, with each bank origin moved onto the M5 track phase
+   * - east margin
+     - 2.18 um
+     - 2.16 um less the track snap of bank 3
+   * - west column
+     - 69.98 um
+     - 336.960 - 4 x 58.104 - 3 x 10.8 - 2.16
+
+Track use in the strips
+-----------------------
+
+A strip routes its east-west wires on M4 (0.048 um pitch) and M6 (0.064 um
+pitch). M2 is left to the cell pins and rails. The M6 power straps take
+0.672 um in every 5.4 um, so M6 keeps 88% of its tracks. At 60% use a strip
+then carries 20.7 wires for each micron of height.
+
+The south strip is loaded most just east of the west column, where all four
+event buses run side by side. Each bank takes 68 wires there (``ev_valid``,
+``ev_data``, ``ev_credit``, ``core_rst_n`` and ``bank_ready``), and
+``scan_en`` runs along with them, 273 wires in all. That needs 13.2 um, and the
+strip is 14.04 um. The scan ports of each bank come straight up from the south
+pins below it and do not run along the strip.
+
+The north strip carries 109 wires at its busiest point, beside the pacing
+registers: the configuration bus (39), the query bus (22), the query valids of
+two banks and the answers of two banks (23 each, with ``scrub_hold``). That
+needs 5.3 um. The strip is 11.88 um because the query register T1q, the answer
+register and the flow delay line must lie within 30 um of their pins (see
+Timing budget in the specification), so the strip also holds that logic and
+the buffers of the pin paths.
+
+The global route of the placed top finished with no overflow. Its use was
+11.5% of the M4 tracks and 10.2% of the M6 tracks over the whole die. The
+tightest spot, at 119% of what the detailed router can fill, is the mouth of
+the south strip between queue 0 and ``u_bank0``, where all four event buses
+leave the west column.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+     - placement
+   * - ``u_bank0``
+     - 69.984, 14.040
+     - R0
+     - north pins toward the middle of the north edge
+   * - ``u_bank1``
+     - 138.864, 14.040
+     - R0
+     - as ``u_bank0``
+   * - ``u_bank2``
+     - 207.792, 14.040
+     - MY
+     - mirrored, north pins toward the middle
+   * - ``u_bank3``
+     - 276.672, 14.040
+     - MY
+     - as ``u_bank2``
+   * - class table
+     - 0.000, 97.344
+     - MY
+     - north-west corner, pins east
+   * - bank queues 0 to 3
+     - 57.304, from 2.160
+     - R0
+     - one column beside ``u_bank0``, pins west, queue 0 lowest
+
+The bank orientation is chosen from the abstract. Where its pacing pins lie
+east of its centre, the two western banks stand in R0 and the two eastern banks
+are mirrored, so that all four answer buses are short toward the middle.
+
+Each bank origin lies on the M5 track phase of the top, so that the bank's M5
+pins sit on the top's tracks. For R0 the origin is a multiple of the 0.048 um
+pitch. A mirrored bank has its pins on the tracks only where the origin equals
+twice the track offset less the bank width, modulo the pitch.
+
+The bank queues stand on the south edge so that queue 0 is next to the south
+strip. The memories block only M1 to M4, so wires cross over the queues and
+the class table on M5 to M7.
+
+Placement constraints
+---------------------
+
+Soft placement blockages cover the three channels, the strip between the
+queue column and ``u_bank0``, and the east margin. The placer keeps logic out
+of them, and repair buffers may still go there.
+
+Two regions hold the placement of registers that the floorplan fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (um)
+     - members
+   * - ``corner``
+     - 0, 0 to 55.14, 35.64
+     - ``u_ring_node`` and ``u_config``
+   * - ``pacing``
+     - 138.48, 128.52 to 198.48, 140.40
+     - ``u_pacing_port``
+
+The regions are made in the placement stage, after the scan swap, because the
+swap replaces each flop by a new instance that would leave its group.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - span (um)
+   * - ``fb_*``
+     - west
+     - 2 to 95.32, below the class table
+   * - ``pq_*``, ``pa_*``
+     - north
+     - 144.48 to 192.48, the middle 48 um
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - south
+     - 2 to 41.99
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, chains 16 to 19
+     - south
+     - 43.99 to 67.98
+   * - chains 4b to 4b + 3 of bank b
+     - south
+     - under bank b, 2 um in from its edges
+
+Horizontal pins are on M4 and vertical pins on M5.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - rows
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - cell straps, and the memories' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - cell straps
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh over the west column and along the south edge
+   * - M9
+     - 1.6
+     - 21.6
+     - mesh over the whole die, top supply pins
+
+Each bank is fed from M9 through stacked vias onto its M6 supply straps, and
+each memory from the M5 straps onto its M4 pins. The via stacks from M6 up to
+M9 and the vias from M8 to M9 are given an explicit cut pitch (0.08 um and
+0.114 um), because the default via arrays break the via spacing rules above
+M6. The generator widens the V6 and V8 cut pitch beyond 0.08 um where the cut
+size needs it. The vias have not yet been checked by DRC.
+
+The power grid generator stops the M8 straps short of the queue column, so
+only M9 runs over the queues and the banks. The static IR drop has not yet
+been analysed.
+
+Utilization
+-----------
+
+The top's own logic placed as 15,524 cells (3,004 of them scan flops) and
+4,652 tap cells, 2,314 um2 in all. The cell area is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - free area (um2)
+     - cells (um2)
+     - density
+   * - west column
+     - 8,187
+     - 1,839
+     - 22%
+   * - south strip
+     - 3,748
+     - 320
+     - 9%
+   * - north strip
+     - 3,172
+     - 148
+     - 5%
+   * - channels and east margin
+     - 3,956
+     - 8
+     - 0.2%
+
+The west column is sized by the aspect ratio and not by its logic, so it is
+less than a quarter full.

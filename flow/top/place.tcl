@@ -1,0 +1,73 @@
+set design_input $::env(LEVEL_DIR)/scan.odb
+source flow/open.tcl
+set_thread_count $::env(THREADS)
+
+# ring node and configuration registers by the ring pins, pacing
+# registers at the middle of the north edge
+# The regions are made here and not in the floorplan, because the scan swap
+# makes new flops that would leave their groups.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set middle [expr {$die_width / 2}]
+set bank_box [[$block findInst u_bank0] getBBox]
+set south_strip [ord::dbu_to_microns [$bank_box yMin]]
+set north_strip [expr {$die_height - [ord::dbu_to_microns [$bank_box yMax]]}]
+set queue_x $die_width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set queue_x [expr {min($queue_x, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+  }
+}
+set regions [dict create \
+  corner [list {u_ring_node.* u_config.*} 0 0 [expr {$queue_x - 2.16}] [expr {$south_strip + 21.6}]] \
+  pacing [list {u_pacing_port.*} [expr {$middle - 30}] [expr {$die_height - $north_strip}] [expr {$middle + 30}] $die_height]]
+dict for {name entry} $regions {
+  lassign $entry patterns x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $name: $members cells"
+}
+
+# global placement, then chains by location
+global_placement -timing_driven -routability_driven -density 0.6
+source flow/top/scan_stitch.tcl
+
+# ports and the scan enable tree
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+# setup repair on placed wires
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# reports at SS with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $stage_dir/place.paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $stage_dir/place.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/place.electrical.txt
+report_worst_slack -max -digits 1 > $stage_dir/place.summary.txt
+report_tns -max -digits 1 >> $stage_dir/place.summary.txt
+report_worst_slack -min -digits 1 >> $stage_dir/place.summary.txt
+report_design_area >> $stage_dir/place.summary.txt
+
+write_db $stage_dir/place.odb
+write_def $stage_dir/place.def

@@ -1,0 +1,235 @@
+set design_input $::env(CHECK_DESIGN)
+if {[file extension $design_input] eq ".def"} {
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $design_input
+} else {
+  read_db $design_input
+}
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass: $text"
+  } else {
+    puts "fail: $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# targets
+set utilization_target 0.54
+set utilization_tolerance 0.01
+set placed_utilization_limit 0.66
+set least_halo 2.0
+set top_layer_level 6
+set south_ports {core_clk core_rst_n ev_valid ev_data* ev_credit scan_en scan_in* scan_out* bank_ready}
+set north_ports {cfg_line_rate* cfg_max_stage* cfg_burst_cap* pq_valid pq_flow* pq_len* pa_valid pa_grant pa_rate* scrub_hold}
+set column_order {rate_state rate_copy pacing}
+set scan_chains 4
+
+# utilization of cells, taps and macros over the core: the floorplan starts at the target and must keep room
+# for the clock tree and hold repair after placement
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$placed_area / $core_area}]
+verdict [expr {$utilization >= $utilization_target - $utilization_tolerance && $utilization <= $placed_utilization_limit}] \
+  [format "cells, taps and macros fill %.1f%% of the core (%.0f%% to %.0f%%)" [expr {100 * $utilization}] \
+  [expr {100 * ($utilization_target - $utilization_tolerance)}] [expr {100 * $placed_utilization_limit}]]
+set ratio [expr {[microns [$core dy]] / [microns [$core dx]]}]
+verdict [expr {abs($ratio - 2.0) < 0.02}] [format "core %.2f x %.2f um, height over width %.3f (2)" \
+  [microns [$core dx]] [microns [$core dy]] $ratio]
+
+# macros: columns, orientation, order, halos
+set columns {0 {} 1 {}}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![regexp {(rate_state|rate_copy|pacing)([01])[^0-9]} "$name/" -> kind column]} {
+    verdict 0 "macro $name belongs to no column"
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$column == 0} {
+    verdict [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name is mirrored (MY) and flush with the west core edge ($orient)"
+  } else {
+    verdict [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name is R0 and flush with the east core edge ($orient)"
+  }
+  dict lappend columns $column [list [$box yMin] $kind]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    verdict 0 "$name has no halo"
+  } else {
+    set least [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+    verdict [expr {[microns $least] >= $least_halo}] [format "%s has a halo of %.1f um (at least %.1f)" $name [microns $least] $least_halo]
+  }
+}
+dict for {column entries} $columns {
+  set order [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+  verdict [expr {$order eq $column_order}] "column $column holds $order from south to north ($column_order)"
+}
+
+# pins on their planned sides
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set side other
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[$shape yMin] == [$die yMin]} {
+        set side south
+      } elseif {[$shape yMax] == [$die yMax]} {
+        set side north
+      }
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > $top_layer_level} {
+        verdict 0 "pin $name lies on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+  set planned other
+  foreach pattern $south_ports {
+    if {[string match $pattern $name]} {
+      set planned south
+    }
+  }
+  foreach pattern $north_ports {
+    if {[string match $pattern $name]} {
+      set planned north
+    }
+  }
+  if {$side ne $planned} {
+    verdict 0 "pin $name is on the $side edge ($planned planned)"
+  }
+}
+verdict 1 "every signal pin checked against its planned edge"
+
+# nets reached from a net through buffers and inverters, with the number of inversions on the way
+proc buffered {net} {
+  set reached [dict create $net 0]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {![$term isInputSignal] || ![regexp {^(BUF|INV)} $master kind]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && ![dict exists $reached $output]} {
+        dict set reached $output [expr {([dict get $reached $net] + ($kind eq "INV")) % 2}]
+        lappend queue $output
+      }
+    }
+  }
+  return $reached
+}
+
+# scan: every flop a scan flop, enables on the scan_en tree
+set enable_port [$block findBTerm scan_en]
+set enable_nets {}
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+  dict for {net parity} [buffered [$enable_port getNet]] {
+    if {$parity == 0} {
+      lappend enable_nets $net
+    }
+  }
+}
+set flops {}
+set plain 0
+set loose 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^(DFF|SDF)} [$master getName]]} {
+    if {[$master findMTerm SE] eq "NULL"} {
+      incr plain
+      continue
+    }
+    lappend flops $inst
+    if {[[$inst findITerm SE] getNet] ni $enable_nets} {
+      incr loose
+    }
+  }
+}
+verdict [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] scan flops, $plain plain flops"
+verdict [expr {$loose == 0}] "$loose scan enables off the scan_en tree"
+
+# scan chains from scan_in[c] to scan_out[c], each flop once
+set seen [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set end [$block findBTerm "scan_out\[$chain\]"]
+  set length 0
+  set net [expr {$start eq "NULL" ? "NULL" : [$start getNet]}]
+  set ended 0
+  while {$net ne "NULL" && !$ended} {
+    set next "NULL"
+    foreach reached [dict keys [buffered $net]] {
+      foreach bterm [$reached getBTerms] {
+        if {$bterm eq $end} {
+          set ended 1
+        }
+      }
+      foreach term [$reached getITerms] {
+        if {[[$term getMTerm] getName] eq "SI"} {
+          set flop [$term getInst]
+          if {[dict exists $seen $flop]} {
+            break
+          }
+          dict set seen $flop $chain
+          set next [[$flop findITerm QN] getNet]
+          incr length
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  verdict [expr {$ended && $length > 0}] "chain $chain runs from scan_in\[$chain\] through $length flops to scan_out\[$chain\]"
+}
+verdict [expr {[dict size $seen] == [llength $flops]}] "[dict size $seen] of [llength $flops] scan flops are on a chain"
+
+# routing layers: the flow's settings and what the design holds
+set top_level [$block getMaxRoutingLayer]
+verdict [expr {$top_level > 0 ? $top_level <= $top_layer_level : 1}] "signal routing tops out at level $top_level (M$top_layer_level)"
+set settings [open $::env(FLOORPLAN_TCL)]
+set text [read $settings]
+close $settings
+foreach line [regexp -all -inline -line {^set_routing_layers .*$} $text] {
+  foreach {option kind low high} [regexp -all -inline -- {-(signal|clock) M(\d)-M(\d)} $line] {
+    verdict [expr {$low >= 1 && $high <= $top_layer_level}] "flow routes $kind nets on M$low to M$high"
+  }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer_level} {
+        verdict 0 "supply net [$net getName] has a shape on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+puts "check floorplan: $failures failed"
+if {$failures} {
+  exit 1
+}

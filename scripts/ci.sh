@@ -1,0 +1,40 @@
+#!/bin/bash
+# landing checks: each step runs, a failed one is listed, the count closes the log
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+for level in rce_bank rce_top; do
+  step "$level function" signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/$level.function -j 4
+done
+
+step "rce_bank flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank
+step "rce_bank floorplan and scan targets" make --no-print-directory check-floorplan LEVEL=rce_bank
+step "floorplan check fails on a flipped macro" make --no-print-directory check-floorplan-fails LEVEL=rce_bank
+step "rce_bank placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank
+step "rce_bank early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank
+step "rce_bank abstract" make --no-print-directory bank-abstract
+step "rce_top synthesis" make --no-print-directory synth LEVEL=rce_top
+step "rce_top early sign-off" make --no-print-directory signoff-early LEVEL=rce_top EARLY_INPUT=build/rce_top/synth.v
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
