@@ -1,0 +1,98 @@
+{
+  "top": "rce_top",
+  "files": [
+    "rtl/rce_pkg.sv",
+    "rtl/rce_clock_gate.sv",
+    "rtl/rce_rf_1r1w.sv",
+    "rtl/rce_divider.sv",
+    "rtl/rce_event_buffer.sv",
+    "rtl/rce_event_pipeline.sv",
+    "rtl/rce_scrubber.sv",
+    "rtl/rce_pacing_pipeline.sv",
+    "rtl/rce_bank_init.sv",
+    "rtl/rce_bank.sv",
+    "rtl/rce_sync.sv",
+    "rtl/rce_sram_sp.sv",
+    "rtl/rce_reset.sv",
+    "rtl/rce_hop_lane.sv",
+    "rtl/rce_worst_hop.sv",
+    "rtl/rce_ingress.sv",
+    "rtl/rce_bank_queue.sv",
+    "rtl/rce_event_link.sv",
+    "rtl/rce_pacing_port.sv",
+    "rtl/rce_ring_node.sv",
+    "rtl/rce_config.sv",
+    "rtl/rce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rce_top_tb",
+    "files": [
+      "model/rce_model_pkg.sv",
+      "tb/rce_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=2",
+      "+test=scrub",
+      "+test=directed",
+      "+test=stall",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=handshake"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rce_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rce_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pacing_latency_cycles",
+    "claimed": 7
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

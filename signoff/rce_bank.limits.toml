@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.840
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "bench_rate_loop_cycles"
+max = 18
