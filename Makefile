@@ -51,7 +51,7 @@ export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS F
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
 
 STAGES := synth floorplan pdn scan place
-.PHONY: size all synth floorplan pdn scan place ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
+.PHONY: image size all synth floorplan pdn scan place ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -136,3 +136,10 @@ $(BUILD)/size/%/rce_bank/synth.v: FORCE
 	cp $(RTL_FILES) $(BUILD)/size/$*/rtl/
 	sed -i 's/FLOWS_PER_BANK = [0-9]*;/FLOWS_PER_BANK = $*;/' $(BUILD)/size/$*/rtl/rce_pkg.sv
 	$(MAKE) --no-print-directory synth LEVEL=rce_bank BUILD=$(BUILD)/size/$* RTL_FILES="$(patsubst rtl/%,$(BUILD)/size/$*/rtl/%,$(RTL_FILES))"
+
+# layout picture of the placed level
+IMAGE_RESOLUTION ?= 0.1
+image: $(LEVEL_DIR)/place.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/place.def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)_place.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LEVEL_DIR)/image.log 2>&1 || (tail -20 $(LEVEL_DIR)/image.log; exit 1)

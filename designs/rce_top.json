@@ -78,7 +78,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rce_bank"
   ],
   "platform": "asap7",
   "flow": {
