@@ -51,7 +51,7 @@ export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS F
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
 
 STAGES := synth floorplan pdn scan place
-.PHONY: image size all synth floorplan pdn scan place ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
+.PHONY: sim image size all synth floorplan pdn scan place ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -143,3 +143,13 @@ image: $(LEVEL_DIR)/place.def
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/place.def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)_place.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LEVEL_DIR)/image.log 2>&1 || (tail -20 $(LEVEL_DIR)/image.log; exit 1)
+
+# every bench run of a level in the four-state simulator
+sim:
+	mkdir -p $(LEVEL_DIR)/sim
+	python3 scripts/bench_runs.py $(LEVEL) runs | while read -r run; do \
+	  name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
+	  $(call sim_command,$$(python3 scripts/bench_runs.py $(LEVEL) top),$$(python3 scripts/bench_runs.py $(LEVEL) files),$$run) \
+	    > $(LEVEL_DIR)/sim/$$name.log 2>&1; \
+	  if tail -1 $(LEVEL_DIR)/sim/$$name.log | grep -qx 'BENCH PASS'; then echo "pass: $$run"; else echo "fail: $$run"; exit 1; fi; \
+	done

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 readers who had no part in it, and each fault was shown with a failing case.
 Findings R1 to R13 come from that review and S1 to S3 from a second review of
-the changed plan. The plan and the specification were changed as the fix
+the changed plan. D1 to D3 were found during the design and its first runs. The plan and the specification were changed as the fix
 column states, and no requirement was eased.
 
 .. list-table::
@@ -24,7 +24,7 @@ column states, and no requirement was eased.
      - serious
      - Every query sets the refill time to its own cycle. A query d cycles
        behind one of its flow takes elapsed = d and that query's credit.
-     - bank bench, run pacing_forwarding (spacings 1 to 6)
+     - bank bench, run r1_forwarding (every cycle, spacings 1 to 6)
    * - R2
      - ``core_rst_n`` falls while ``fb_valid`` is high. The source sees the
        event taken, and the pin register is cleared at the same edge.
@@ -34,7 +34,8 @@ column states, and no requirement was eased.
      - Both ready outputs are registers cleared by the synchronized reset one
        cycle before the logic behind them. ``pq_ready`` was added and stays
        low until all banks are initialized. Queries not taken get no answer.
-     - top bench, runs core_reset_traffic and first_cycle_after_reset
+     - top bench, runs reset_core and reset_both (reset between edges, in
+       mid-traffic, and accesses in the first cycle after it)
    * - R3
      - A 22-bit true quotient is cut to 20 bits and passes the clamp, so a
        flow on a nearly idle path slows down. A worst hop of zero divides by
@@ -43,7 +44,7 @@ column states, and no requirement was eased.
      - The product is compared with the divisor before the first step.
        Overflow or a zero divisor takes the line rate. An event with no valid
        hop is dropped at the top.
-     - bank bench, run divide_limits, and top bench, run hop_count_zero
+     - bank bench, run r3_overflow, and top bench, run directed (hop count 0)
    * - R4
      - The pacing stage held a 40-bit subtract, a 16 x 20 multiply and a
        clamp, about 0.9 to 1.3 ns at SS against a stage of 654 ps.
@@ -51,16 +52,16 @@ column states, and no requirement was eased.
      - Elapsed count in a separate stage, refill product over two stages, and
        the credit step as three parallel sums selected by sign. The answer
        leaves the top 7 cycles after the query.
-     - placed timing at SS, bank (runs/), and top bench figure
-       ``pacing_latency_cycles`` at most 9
+     - placed timing at SS (runs/bank-place.rst), and the top bench figure
+       ``pacing_latency_cycles`` of 7
    * - R5
      - Three carry-propagate divider steps in one stage take about 1.1 ns at
        SS.
      - serious
      - Two steps a stage on a 17-bit partial remainder, ten divider stages,
        rate loop of 16 cycles.
-     - placed timing at SS, bank (runs/), and bank bench figure
-       ``rate_loop_cycles`` at most 18
+     - placed timing at SS (runs/bank-place.rst), and the bank bench figure
+       ``rate_loop_cycles`` of 16
    * - R6
      - A core reset during a ring read leaves the request pending through the
        reset and serves it stale afterwards, or clears the read data while
@@ -70,8 +71,8 @@ column states, and no requirement was eased.
        core is in reset. The read-data register has no reset. The core side
        acts only on a request that it has seen low after its reset. Minimum
        reset length covers three ``ring_clk`` cycles.
-     - top bench, runs ring_core_reset and ring_reset (reset in each cycle
-       of the handshake)
+     - top bench, runs handshake (core reset in each cycle of a ring access)
+       and reset_ring
    * - R7
      - The refill time wraps, and a flow idle that long sees a small elapsed
        count and waits for credit that should be full.
@@ -79,7 +80,8 @@ column states, and no requirement was eased.
      - The elapsed count saturates where the lowest rate fills the largest
        cap. A scrubber brings idle flows' refill times forward on the array
        that the query does not use.
-     - bank bench, runs idle_refill and scrub_wrap (reduced counter widths)
+     - bank bench, run r7_idle_refill, and the scrubber test at reduced
+       counter widths (tests/scrubber)
    * - R8
      - An event's masked write of one half of a rate copy word meets a query
        of the partner flow at the same edge, and the partner's rate read is
@@ -87,35 +89,34 @@ column states, and no requirement was eased.
      - moderate
      - The macro must return the old word with masked-off bits unchanged,
        which the integration notes require. The written half is forwarded.
-     - bank bench, run partner_collision
+     - bank bench, run r8_partner
    * - R9
      - A flow whose feedback arrives more often than its base RTT never
        re-bases, because each event writes its time.
      - moderate
      - The stored time is that of the last re-base.
-     - bank bench, run rebase_frequent
+     - bank bench, run r9_rebase
    * - R10
      - The stage budget counted the whole period as logic and left out the
        flop's clock-to-output and setup and the macro's late launch.
      - moderate
      - Budgets re-derived (654 ps between flops, 510 ps from a macro) and
        marked as estimates.
-     - placed timing at SS, bank and top (runs/)
+     - placed timing at SS (runs/bank-place.rst, runs/top-place-1.rst)
    * - R11
      - Register-file clocks running free cost 3.2 mW a pin, and a bank's
        SRAM alone would use most of the top's IR-drop share.
      - moderate
      - SRAM clocks gated by their enables. IR-drop split of 0.5% in a bank
        and 2.5% in the top, with bumps modelled as spread source points.
-     - sign-off power and IR checks, bank and top (runs/)
+     - sign-off power and IR checks at both levels, not run yet
    * - R12
      - Hold from the top's query register to the nearest bank at FF fails by
        about 61 ps once the skew between the levels is counted.
      - moderate
      - The top's tree drives each bank clock pin early by the bank's
        insertion delay, and the remaining skew is in the port budgets.
-     - flat hold timing at FF for each port of each instance, in the budget
-       record (runs/)
+     - flat hold timing at FF for each port of each instance, not run yet
    * - R13
      - At 512 flows a macro column is 190 um in a core of about 146 um.
      - minor
@@ -128,14 +129,16 @@ column states, and no requirement was eased.
        query and is never granted.
      - serious
      - The credit keeps the 13 fraction bits of the rate (Q19.13).
-     - bank bench, run slow_flow (lowest rate queried every cycle)
+     - bank bench, run slow_flow (rates of 7 and 15 units queried every
+       cycle)
    * - S2
      - A scrub reads a flow's word while a query of the flow is in flight,
        and its full-credit write lands over the query's debit.
      - moderate
      - The scrub is cancelled when a query of its flow is in P3 to P6 or
        written at the edge of its read, and writes at the queries' stage.
-     - bank bench, run scrub_collision (queries at each distance)
+     - scrubber test at reduced counter widths (tests/scrubber), since a
+       scrub writes only after 2^29 idle cycles at full width
    * - S3
      - ``fb_ready`` forced low by the reset pin changes between edges, after
        the source has sampled it, and ``pq_ready`` keeps taking queries in
@@ -144,5 +147,31 @@ column states, and no requirement was eased.
      - Both ready registers are cleared by the synchronized reset, one cycle
        before the rest of the core domain, and depend on the reset pin
        through no logic.
-     - top bench, run core_reset_ready (reset between edges, at minimum
-       length, from a random state)
+     - top bench, every run checks that both ready outputs change only after
+       a clock edge; runs reset_core and reset_both
+   * - D1
+     - The banks initialize right after reset from the reset values of the
+       configuration, before software can write it, so a lowered line rate
+       did not reach flows without feedback.
+     - moderate
+     - Every query paces at the lower of the flow's rate and ``line_rate``,
+       and every update clamps to it.
+     - top bench, runs workload and ring (``line_rate`` written below the
+       reset value)
+   * - D2
+     - With every query of a bank on one array, that array gets no scrub
+       slot, so an idle flow there can see a wrapped elapsed count. A single
+       flow sent at line rate in small packets does this.
+     - moderate
+     - After 2^16 cycles without a slot the bank raises ``scrub_hold`` and the
+       top holds ``pq_ready`` low, which frees a cycle.
+     - top bench, run scrub, and the scrubber test at reduced widths
+   * - D3
+     - The placed top delivers bank inputs later than the first port budgets
+       (configuration 725 ps against 470, query 434 against 250, events 309
+       against 140, scan 204 against 140).
+     - moderate
+     - Open. The budgets are to be set once from flat timing, and the top's
+       registers moved or duplicated toward the banks where the arrival
+       cannot fit.
+     - runs/top-budgets-1.rst

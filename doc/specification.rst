@@ -290,8 +290,10 @@ changes only at a re-base, so frequent feedback cannot hold the re-base off.
 
 Overflow covers both faults of the division. A quotient of 2^20 or more does
 not fit the rate, and a worst hop of zero (an idle path) has no quotient. Both
-take the line rate before the step and the clamp, so a flow on an idle path
-goes to the line rate. The comparison ``(product >> 20) >= U`` is exact
+take the line rate as the quotient before the step and the clamp. A worst hop
+of zero is below eta, so a flow on an idle path climbs by the additive step
+until its increase stage reaches ``max_stage``, and then goes to the line
+rate. The comparison ``(product >> 20) >= U`` is exact
 because ``product / U >= 2^20`` holds exactly when it does.
 
 The coarse time difference is taken modulo 2^13. A timestamp older than the
@@ -558,9 +560,11 @@ The ring node runs on ``ring_clk`` beside the ring pins. A frame is one
 
 Frames that are responses, or requests for another node, pass to
 ``ring_out`` one ``ring_clk`` cycle later, unchanged. A request for this node
-is taken off the ring. The node serves one request at a time, from taking it
-until the core side's acknowledge has fallen. A request that arrives
-meanwhile is answered with status 3 in its own slot. A served request's
+is taken off the ring. The node serves one request at a time. A request that
+arrives between taking another and sending its response is answered with
+status 3 in its own slot. One that arrives after the response, while the core
+side's acknowledge has not yet fallen, is held in the node and served once it
+falls. A served request's
 response is sent in the first cycle whose incoming slot is empty, so the ring
 master must leave empty slots for responses. A response carries the request's
 address, node, direction and tag, and its data is the read data for a read
@@ -762,17 +766,28 @@ Top signals use M1 to M7, and M8 and M9 carry the power mesh.
 Size
 ----
 
-The sizes below are measured by synthesis. The bank estimate is 21,000 cells
-and the top's own logic 15,000.
+The bank estimate is 21,000 cells and the top's own logic 15,000. Synthesis
+at SS gives the counts below (runs/bank-size-1.rst). The flow count moves the
+macro area and hardly the logic, so no value comes near the estimate and
+``FLOWS_PER_BANK`` stays at 256.
 
 .. list-table::
    :header-rows: 1
 
    * - ``FLOWS_PER_BANK``
      - bank cells
-     - top cells
-     - macros
-   * - 256
-     - to be measured
-     - to be measured
+     - macros in all
+   * - 128
+     - 11,861
      - 29
+   * - 256
+     - 12,051
+     - 29
+   * - 512
+     - 12,516
+     - 45
+
+At 256 the top's own logic is 11,332 cells at synthesis. After the scan swap,
+port buffering and setup repair of the first placements, the bank holds 14,218
+cells and the top's own logic 15,571, so the engine is about 72,000 cells and
+29 macros.
