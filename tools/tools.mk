@@ -48,3 +48,6 @@ export ESTIMATE_HOOK
 
 # messages of a constraint that matches nothing
 unmatched_constraint_pattern := Warning: \[SDC-002\]|\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
+
+# four-state simulation of a bench run, with the own clock gate model
+sim_command = $(SIM) sim --timescale 1ns/1ps -I tb --top $(1) $(2) macros/*.sv tb/cells/icg_cell.v $(3) +period_ns=0.84
