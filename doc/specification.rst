@@ -648,7 +648,9 @@ to ``id`` and ``status`` are ignored and answered with status 0, and any other
 address answers with status 2.
 
 ``line_rate``, ``max_stage`` and ``burst_cap`` are static while traffic runs.
-The banks initialize right after reset, from the reset values. Software then
+Each bank takes them through a copy register beside it in the north strip,
+one cycle after the register. The banks initialize right after reset, from the
+reset values. Software then
 writes the registers before traffic starts. Every query paces at the lower of
 the flow's rate and ``line_rate``, so a lowered line rate bounds every flow at
 once, and every rate update clamps to it. ``burst_cap`` applies at each

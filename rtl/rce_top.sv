@@ -61,6 +61,21 @@ module rce_top
   logic [2:0] max_stage;
   logic [15:0] burst_cap;
 
+  // configuration copy beside each bank
+  // The registers sit far from the banks at the ring corner, so each bank
+  // takes its static configuration through a copy in the north strip.
+  logic [BANKS-1:0][19:0] bank_line_rate;
+  logic [BANKS-1:0][2:0] bank_max_stage;
+  logic [BANKS-1:0][15:0] bank_burst_cap;
+
+  always_ff @(posedge core_clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_line_rate[bank] <= line_rate;
+      bank_max_stage[bank] <= max_stage;
+      bank_burst_cap[bank] <= burst_cap;
+    end
+  end
+
   logic [BANKS-1:0] query_valid;
   logic [INDEX_BITS-1:0] query_index;
   logic [13:0] query_length;
@@ -151,9 +166,9 @@ module rce_top
     .ev_valid(event_valid[0]),
     .ev_data(event_data[0]),
     .ev_credit(event_credit[0]),
-    .cfg_line_rate(line_rate),
-    .cfg_max_stage(max_stage),
-    .cfg_burst_cap(burst_cap),
+    .cfg_line_rate(bank_line_rate[0]),
+    .cfg_max_stage(bank_max_stage[0]),
+    .cfg_burst_cap(bank_burst_cap[0]),
     .pq_valid(query_valid[0]),
     .pq_flow(query_index),
     .pq_len(query_length),
@@ -196,9 +211,9 @@ module rce_top
     .ev_valid(event_valid[1]),
     .ev_data(event_data[1]),
     .ev_credit(event_credit[1]),
-    .cfg_line_rate(line_rate),
-    .cfg_max_stage(max_stage),
-    .cfg_burst_cap(burst_cap),
+    .cfg_line_rate(bank_line_rate[1]),
+    .cfg_max_stage(bank_max_stage[1]),
+    .cfg_burst_cap(bank_burst_cap[1]),
     .pq_valid(query_valid[1]),
     .pq_flow(query_index),
     .pq_len(query_length),
@@ -241,9 +256,9 @@ module rce_top
     .ev_valid(event_valid[2]),
     .ev_data(event_data[2]),
     .ev_credit(event_credit[2]),
-    .cfg_line_rate(line_rate),
-    .cfg_max_stage(max_stage),
-    .cfg_burst_cap(burst_cap),
+    .cfg_line_rate(bank_line_rate[2]),
+    .cfg_max_stage(bank_max_stage[2]),
+    .cfg_burst_cap(bank_burst_cap[2]),
     .pq_valid(query_valid[2]),
     .pq_flow(query_index),
     .pq_len(query_length),
@@ -286,9 +301,9 @@ module rce_top
     .ev_valid(event_valid[3]),
     .ev_data(event_data[3]),
     .ev_credit(event_credit[3]),
-    .cfg_line_rate(line_rate),
-    .cfg_max_stage(max_stage),
-    .cfg_burst_cap(burst_cap),
+    .cfg_line_rate(bank_line_rate[3]),
+    .cfg_max_stage(bank_max_stage[3]),
+    .cfg_burst_cap(bank_burst_cap[3]),
     .pq_valid(query_valid[3]),
     .pq_flow(query_index),
     .pq_len(query_length),
