@@ -16,18 +16,18 @@ PDN_TCL_rce_bank := flow/pdn.tcl
 -include flow/top/top.mk
 include tools/tools.mk
 
-MACROS ?= $(MACROS_$(LEVEL))
-BLOCKS ?= $(BLOCKS_$(LEVEL))
-BLOCK_LEFS ?= $(BLOCK_LEFS_$(LEVEL))
-BLOCK_LIBS ?= $(BLOCK_LIBS_$(LEVEL))
-FLOORPLAN_TCL ?= $(FLOORPLAN_TCL_$(LEVEL))
-PDN_TCL ?= $(PDN_TCL_$(LEVEL))
-SCAN_TCL ?= $(or $(SCAN_TCL_$(LEVEL)),flow/scan_swap.tcl)
-PLACE_TCL ?= $(or $(PLACE_TCL_$(LEVEL)),flow/place.tcl)
-STITCH_TCL ?= $(or $(STITCH_TCL_$(LEVEL)),flow/scan_stitch.tcl)
-SDC ?= constraints/$(LEVEL).func.sdc
-SHIFT_SDC ?= constraints/$(LEVEL).shift.sdc
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(LEVEL).json)
+MACROS = $(MACROS_$(LEVEL))
+BLOCKS = $(BLOCKS_$(LEVEL))
+BLOCK_LEFS = $(BLOCK_LEFS_$(LEVEL))
+BLOCK_LIBS = $(BLOCK_LIBS_$(LEVEL))
+FLOORPLAN_TCL = $(FLOORPLAN_TCL_$(LEVEL))
+PDN_TCL = $(PDN_TCL_$(LEVEL))
+SCAN_TCL = $(or $(SCAN_TCL_$(LEVEL)),flow/scan_swap.tcl)
+PLACE_TCL = $(or $(PLACE_TCL_$(LEVEL)),flow/place.tcl)
+STITCH_TCL = $(or $(STITCH_TCL_$(LEVEL)),flow/scan_stitch.tcl)
+SDC = constraints/$(LEVEL).func.sdc
+SHIFT_SDC = constraints/$(LEVEL).shift.sdc
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(LEVEL).json)
 
 # slow corner libraries, first Vt gives flops and clock buffers
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
