@@ -46,7 +46,8 @@
       "+test=r7_idle_refill",
       "+test=reset_traffic",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=alt_config"
+      "+test=alt_config",
+      "+test=scrub_hold"
     ]
   },
   "spec": "doc/specification.rst",

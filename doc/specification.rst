@@ -437,9 +437,12 @@ query that reads the old word before a scrub's write lands computes the same
 full credit, because its elapsed count has saturated too, and its own write
 lands after the scrub's.
 
-If every query of a bank goes to one array, that array gets no scrub slot. When
-an array has had no slot for 2^16 cycles, the bank raises ``scrub_hold``
-until it gets one. The top then holds ``pq_ready`` low, which frees a cycle.
+The scrubber starts at the edge after ``bank_ready`` rises. A cycle with no
+query entering P2 goes to an array that has had no slot for 2^16 cycles, and
+otherwise to the arrays in turn, array 0 first. The turn advances on every
+such cycle. If every query of a bank goes to one array, that array gets no
+scrub slot. ``scrub_hold`` rises at the edge 2^16 + 1 edges after the array's
+last slot and falls at the edge after the slot that ends the starvation. The top then holds ``pq_ready`` low, which frees a cycle.
 Each array is walked in at most 128 x 2^16 cycles (7 ms), far within the
 wrap. The counter widths are parameters, so the scrubber can be tested at
 reduced widths.

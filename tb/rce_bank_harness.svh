@@ -83,7 +83,10 @@
   int credits = 0;
   longint last_slot [2];
   longint slot_count [2];
-  longint last_starved = -100;
+  longint idle_count [2];
+  logic turn = 1'b0;
+  logic expect_hold = 1'b0;
+  logic queries_during_hold = 1'b0;
   logic hold_seen = 1'b0;
   int hold_rises = 0;
   int hold_gap_min = 0;
@@ -212,10 +215,9 @@
     logic issued;
     logic expect_credit;
     logic expect_ready;
-    logic hold_high;
-    logic hold_low;
     int slot;
     int entering;
+    int taken;
     longint starved;
 
     acting = !reset_pin_before;
@@ -244,10 +246,12 @@
         if (credit_delay < 0)
           credit_delay = (ev_credit === 1'b1) ? 0 : 1;
         credit_start = cycle + credit_delay;
-        last_slot[0] = cycle;
-        last_slot[1] = cycle;
-        slot_count[0] = 0;
-        slot_count[1] = 0;
+        for (int a = 0; a < 2; a++) begin
+          last_slot[a] = cycle;
+          slot_count[a] = 0;
+          idle_count[a] = 0;
+        end
+        turn = 1'b0;
       end
     end
     expect_ready = ready;
@@ -264,25 +268,36 @@
       owed -= int'(expect_credit);
     end
 
-    // scrub slots
+    // scrub slots, from the edge after bank_ready rises
+    // Query-free cycles alternate between the arrays from array 0, and a
+    // starved array takes one out of turn. scrub_hold shows the starvation
+    // seen at the edge before.
     slot = int'(cycle & 7);
     entering = entering_array[slot];
     entering_array[slot] = -1;
-    hold_high = 1'b0;
-    hold_low = 1'b1;
-    if (ready) begin
+    if (!ready)
+      expect_hold = 1'b0;
+    else if (cycle > ready_edge) begin
+      expect_hold = idle_count[0] >= SCRUB_LIMIT_CYCLES || idle_count[1] >= SCRUB_LIMIT_CYCLES;
+      if (entering >= 0)
+        taken = 1 - entering;
+      else begin
+        if (idle_count[1] >= SCRUB_LIMIT_CYCLES)
+          taken = 1;
+        else if (idle_count[0] >= SCRUB_LIMIT_CYCLES)
+          taken = 0;
+        else
+          taken = int'(turn);
+        turn = !turn;
+      end
       for (int a = 0; a < 2; a++) begin
-        if (entering != a) begin
+        if (a == taken) begin
           last_slot[a] = cycle;
           slot_count[a]++;
-        end
-        starved = cycle - last_slot[a];
-        if (starved >= SCRUB_LIMIT_CYCLES - 2)
-          last_starved = cycle;
-        if (starved >= SCRUB_LIMIT_CYCLES + 3)
-          hold_high = 1'b1;
+          idle_count[a] = 0;
+        end else if (idle_count[a] < SCRUB_LIMIT_CYCLES)
+          idle_count[a]++;
       end
-      hold_low = cycle - last_starved > 4;
     end
 
     // outputs
@@ -299,10 +314,8 @@
         mismatch("bank_ready", expect_ready, bank_ready);
       if (scan_out !== 4'b0)
         mismatch("scan_out", 0, scan_out);
-      if (hold_high && scrub_hold !== 1'b1)
-        mismatch("scrub_hold", 1, scrub_hold);
-      if (hold_low && scrub_hold !== 1'b0)
-        mismatch("scrub_hold", 0, scrub_hold);
+      if (scrub_hold !== expect_hold)
+        mismatch("scrub_hold", expect_hold, scrub_hold);
       if (ready && scrub_hold === 1'b1 && !hold_seen) begin
         starved = cycle - ((last_slot[0] < last_slot[1]) ? last_slot[0] : last_slot[1]);
         if (hold_rises == 0 || starved < hold_gap_min)
@@ -369,7 +382,7 @@
     logic grant;
     int slot;
 
-    if (!ready || scrub_hold === 1'b1)
+    if (!ready || (scrub_hold === 1'b1 && !queries_during_hold))
       return 1'b0;
     if (pq_valid)
       $fatal(1, "two queries driven in one cycle");

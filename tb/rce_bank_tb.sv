@@ -427,6 +427,91 @@ module rce_bank_tb;
     run_traffic(1200, 96, 3);
   endtask
 
+  // one array starved, held and freed
+  task automatic starve_array(int array);
+    longint first;
+    longint rise;
+    longint free_edge;
+    int f;
+
+    queries_during_hold = 1'b1;
+    first = cycle;
+    forever begin
+      cycle_step();
+      if (scrub_hold === 1'b1)
+        break;
+      if (cycle > first + SCRUB_LIMIT_CYCLES + 100)
+        $fatal(1, "array %0d: no scrub_hold after %0d cycles", array, cycle - first);
+      f = 2 * $urandom_range(0, FLOWS_PER_BANK / 2 - 1) + array;
+      void'(drive_query(f, pick_length(f)));
+    end
+    rise = cycle;
+    $display("array %0d: scrub_hold rose %0d cycles after its last slot", array, rise - last_slot[array]);
+    if (rise - last_slot[array] != SCRUB_LIMIT_CYCLES + 1)
+      mismatch("cycles from the last slot to scrub_hold", SCRUB_LIMIT_CYCLES + 1, rise - last_slot[array]);
+
+    repeat (20) begin
+      f = 2 * $urandom_range(0, FLOWS_PER_BANK / 2 - 1) + array;
+      void'(drive_query(f, pick_length(f)));
+      cycle_step();
+      if (scrub_hold !== 1'b1)
+        mismatch("scrub_hold under queries of one array", 1, scrub_hold);
+    end
+
+    // one cycle without a query, then the same array again
+    free_edge = cycle + 2;
+    cycle_step();
+    while (scrub_hold === 1'b1) begin
+      if (cycle > free_edge + 10)
+        $fatal(1, "array %0d: scrub_hold still high after its slot", array);
+      f = 2 * $urandom_range(0, FLOWS_PER_BANK / 2 - 1) + array;
+      void'(drive_query(f, pick_length(f)));
+      cycle_step();
+    end
+    $display("array %0d: slot at edge %0d, scrub_hold fell at edge %0d", array, free_edge, cycle);
+    if (last_slot[array] != free_edge || cycle != free_edge + 1)
+      mismatch("scrub_hold fall after the free slot", free_edge + 1, cycle);
+    repeat (20) begin
+      f = 2 * $urandom_range(0, FLOWS_PER_BANK / 2 - 1) + array;
+      void'(drive_query(f, pick_length(f)));
+      cycle_step();
+    end
+    queries_during_hold = 1'b0;
+  endtask
+
+  task automatic test_scrub_hold();
+    int f;
+
+    watchdog_cycles = 8 * SCRUB_LIMIT_CYCLES;
+    start(20);
+
+    // with no query the arrays take turns, so neither starves
+    repeat (3 * SCRUB_LIMIT_CYCLES + 100)
+      cycle_step();
+    if (hold_rises != 0)
+      mismatch("scrub_hold rises without queries", 0, hold_rises);
+
+    // array 0 queried in every other cycle, then in the others, so it
+    // starves unless the free cycles between alternate
+    for (int phase = 0; phase < 2; phase++)
+      for (int n = 0; n < SCRUB_LIMIT_CYCLES + 100; n++) begin
+        cycle_step();
+        f = 2 * $urandom_range(0, FLOWS_PER_BANK / 2 - 1);
+        if (n % 2 == phase)
+          void'(drive_query(f, pick_length(f)));
+      end
+    if (hold_rises != 0)
+      mismatch("scrub_hold rises with array 0 in every other cycle", 0, hold_rises);
+
+    starve_array(0);
+    repeat (7)
+      cycle_step();
+    starve_array(1);
+    if (hold_rises != 2)
+      mismatch("scrub_hold rises", 2, hold_rises);
+    wait_quiet();
+  endtask
+
   task automatic test_alt_config();
     cfg_line_rate = 20'hfffff;
     cfg_max_stage = 3'd2;
@@ -459,6 +544,7 @@ module rce_bank_tb;
         run_traffic(3000, 96, 3);
       end
       "alt_config": test_alt_config();
+      "scrub_hold": test_scrub_hold();
       default: $fatal(1, "no test named %s", test);
     endcase
     finish_run();

@@ -308,6 +308,17 @@ task automatic test_directed();
     send_query(flow, i % 2, -1);
   drain();
 
+  // odd burst cap, met and missed by one byte
+  ring_write(12'h004, 1501);
+  for (int bank = 0; bank < 4; bank++) begin
+    send_query(960 + bank, 1501, -1);
+    send_query(964 + bank, 1502, -1);
+    send_query(968 + bank, 1502, -1);
+    send_query(972 + bank, 1501, -1);
+  end
+  drain();
+  check_configuration();
+
   // traffic into a reset asserted between edges, and out of it
   class_choice = '{1, 2, 5};
   sustained_traffic(300);
@@ -493,6 +504,16 @@ task automatic test_scrub();
   for (int i = 0; i < 2000; i++)
     send_query(8 * random_below(128) + 4 + i % 4, random_length(), -1);
   drain();
+
+  // Two banks take alternate cycles on array 0, then swap parity without a
+  // gap. Query-free cycles must alternate between the arrays, so array 0
+  // still gets a slot and pq_ready never falls.
+  for (int pair = 0; pair < 4; pair += 2) begin
+    for (int swap = 0; swap < 2; swap++)
+      for (int i = 0; i < SCRUB_WAIT + 200; i++)
+        send_query(8 * random_below(128) + pair + (i + swap) % 2, random_length(), -1);
+    drain();
+  end
 endtask
 
 // register ring
