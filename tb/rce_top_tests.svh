@@ -490,6 +490,32 @@ task automatic test_handshake();
     ring_read_expect(12'h003, {29'd0, cfg.max_stage});
     ring_read_expect(12'h000, 32'h0052_4345);
   end
+
+  // core reset swept over the ring cycles before a request is taken
+  // Some of these steps let the node take the request while core_running
+  // is still high and see it fall one ring cycle later.
+  for (int offset = 0; offset < 32; offset++) begin
+    fork
+      begin
+        repeat (3) @(posedge ring_clk);
+        if (offset % 2)
+          ring_access(0, 12'h000, 0, status, read_data);
+        else
+          ring_access(1, 12'h003, 5, status, read_data);
+        if (status != 0 && status != 1)
+          bench_error($sformatf("ring access taken around a core reset ended with status %0d", status));
+        if (offset % 2 && status == 0 && read_data !== 32'h0052_4345)
+          bench_error($sformatf("id read taken around a core reset gave %h", read_data));
+      end
+      begin
+        @(posedge ring_clk);
+        #(0.4 * offset);
+        core_reset(0.3, minimum_reset());
+      end
+    join
+    wait_ready();
+    ring_read_expect(12'h003, {29'd0, cfg.max_stage});
+  end
   check_configuration();
 endtask
 
