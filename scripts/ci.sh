@@ -21,7 +21,7 @@ step() {
 }
 
 for level in rce_bank rce_top; do
-  step "$level function" signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/$level.function -j 4
+  step "$level function" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$level.function -j 4
 done
 
 step "rce_bank flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank
