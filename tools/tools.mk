@@ -51,3 +51,9 @@ unmatched_constraint_pattern := Warning: \[SDC-002\]|\[WARNING STA-[0-9]+\] .*(n
 
 # four-state simulation of a bench run, with the own clock gate model
 sim_command = $(SIM) sim --timescale 1ns/1ps -I tb --top $(1) $(2) macros/*.sv tb/cells/icg_cell.v $(3) +period_ns=0.84
+
+# own checks: layout sessions that log beside their results
+check_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(2)
+
+# netlists in the simulator with the kit's cell models, whose timing checks stay off
+netlist_sim_command = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) -I tests/scan -I tests/reset $(1)
