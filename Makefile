@@ -25,6 +25,9 @@ PDN_TCL = $(PDN_TCL_$(LEVEL))
 SCAN_TCL = $(or $(SCAN_TCL_$(LEVEL)),flow/scan_swap.tcl)
 PLACE_TCL = $(or $(PLACE_TCL_$(LEVEL)),flow/place.tcl)
 STITCH_TCL = $(or $(STITCH_TCL_$(LEVEL)),flow/scan_stitch.tcl)
+CTS_TCL = $(or $(CTS_TCL_$(LEVEL)),flow/cts.tcl)
+ROUTE_TCL = $(or $(ROUTE_TCL_$(LEVEL)),flow/route.tcl)
+FINISH_TCL = $(or $(FINISH_TCL_$(LEVEL)),flow/finish.tcl)
 SDC = constraints/$(LEVEL).func.sdc
 SHIFT_SDC = constraints/$(LEVEL).shift.sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(LEVEL).json)
@@ -51,7 +54,7 @@ export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS F
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
 
 STAGES := synth floorplan pdn scan place
-.PHONY: sim image size all synth floorplan pdn scan place ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
+.PHONY: sim image size all synth floorplan pdn scan place cts route finish gds ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -87,6 +90,40 @@ $(LEVEL_DIR)/place.odb: $(LEVEL_DIR)/place.stamp
 	$(call pnr_command,place,$(PLACE_TCL))
 	cat $(LEVEL_DIR)/place.summary.txt
 $(LEVEL_DIR)/place.def $(LEVEL_DIR)/place.v: $(LEVEL_DIR)/place.odb ;
+
+# clock tree, routing and the final database, timed at the slow and fast corners
+cts: $(LEVEL_DIR)/cts.odb
+route: $(LEVEL_DIR)/route.odb
+finish: $(LEVEL_DIR)/final.odb
+gds: $(LEVEL_DIR)/final.gds
+
+$(LEVEL_DIR)/cts.stamp: $(LEVEL_DIR)/place.odb FORCE
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/place.odb $(CTS_TCL) flow/open_corners.tcl $(SDC) "=$(FAST_LIBS)"
+$(LEVEL_DIR)/route.stamp: $(LEVEL_DIR)/cts.odb FORCE
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(SDC)
+$(LEVEL_DIR)/final.stamp: $(LEVEL_DIR)/route.odb FORCE
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(SDC)
+
+$(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.stamp
+	$(call pnr_command,cts,$(CTS_TCL))
+	cat $(LEVEL_DIR)/cts.summary.txt
+$(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/route.stamp
+	$(call pnr_command,route,$(ROUTE_TCL))
+	cat $(LEVEL_DIR)/route.summary.txt
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.stamp
+	$(call pnr_command,final,$(FINISH_TCL))
+	cat $(LEVEL_DIR)/final.summary.txt
+$(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/final.odb ;
+
+# the final DEF streamed with the kit's cell layouts; register files and RAMs have none
+PYTHON_EXE ?= python3
+GDS_FILES ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS_$(LEVEL))
+GDS_ALLOW_EMPTY ?= fake.*
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(LEVEL_DIR)/final.def --top $(LEVEL) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --output $@ > $(LEVEL_DIR)/gds.log 2>&1 || (tail -20 $(LEVEL_DIR)/gds.log; exit 1)
+	tail -1 $(LEVEL_DIR)/gds.log
 
 # own checks of the placed design
 CHECK_DESIGN ?= $(LEVEL_DIR)/place.odb
@@ -153,3 +190,174 @@ sim:
 	    > $(LEVEL_DIR)/sim/$$name.log 2>&1; \
 	  if tail -1 $(LEVEL_DIR)/sim/$$name.log | grep -qx 'BENCH PASS'; then echo "pass: $$run"; else echo "fail: $$run"; exit 1; fi; \
 	done
+
+# own checks beside sign-off: scan shift, reset from X, flat timing and the targets that sign-off does not measure
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_LEVELS := rce_bank rce_top
+.PHONY: placed-views scan-sim scan-sim-fails reset-sim reset-sim-fails flat-timing own-checks own-checks-fail power-record
+
+# placed netlist and estimated parasitics of a level, from its placed database
+placed-views:
+	@test -f $(LEVEL_DIR)/place.odb || (echo "placed views: $(LEVEL_DIR)/place.odb is missing"; exit 1)
+	mkdir -p $(CHECKS_DIR)/$(LEVEL)/placed
+	VIEW_DB=$(LEVEL_DIR)/place.odb VIEW_DIR=$(CHECKS_DIR)/$(LEVEL)/placed \
+	  $(call check_layout,$(CHECKS_DIR)/$(LEVEL)/placed/views.log,scripts/placed_views.tcl) > /dev/null \
+	  || (tail -20 $(CHECKS_DIR)/$(LEVEL)/placed/views.log; exit 1)
+placed-views-%:
+	@$(MAKE) --no-print-directory placed-views LEVEL=$*
+
+# netlists and parasitics of the checks: placed with estimated wires, or final from sign-off
+CHECK_STAGE ?= placed
+netlist_placed = $(CHECKS_DIR)/$(1)/placed/netlist.v
+netlist_final = $(BUILD)/signoff/$(1)/layout/final.v
+spef_placed = $(CHECKS_DIR)/$(1)/placed/estimate.spef
+spef_final = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+CHECK_VIEWS_placed := $(foreach level,$(CHECK_LEVELS),placed-views-$(level))
+NETLIST_rce_bank ?= $(call netlist_$(CHECK_STAGE),rce_bank)
+NETLIST_rce_top ?= $(call netlist_$(CHECK_STAGE),rce_top)
+LEVEL_NETLISTS_rce_bank = $(NETLIST_rce_bank)
+LEVEL_NETLISTS_rce_top = $(NETLIST_rce_top) $(NETLIST_rce_bank)
+require = @for file in $(1); do test -f $$file || { echo "$(2): $$file is missing"; exit 1; }; done
+
+# The kit has models of its RVT cells only. The other flavours have the same logic under their own names.
+CELL_MODELS := $(foreach flavour,L R SL,$(CHECKS_DIR)/cells/asap7_$(flavour).v)
+$(CHECKS_DIR)/cells/asap7_%.v:
+	mkdir -p $(@D)
+	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; done > $@
+
+# scan shift through every chain, the banks' netlists inside the top
+SCAN_CLOCKS_rce_top := 19=ring_clk
+SCAN_NETLISTS ?= $(LEVEL_NETLISTS_$(LEVEL))
+SCAN_DIR ?= $(CHECKS_DIR)/$(LEVEL)/scan
+scan-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
+	$(call require,$(SCAN_NETLISTS),scan sim)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py --top $(LEVEL) $(addprefix --clock ,$(SCAN_CLOCKS_$(LEVEL))) \
+	  --cells $(CELL_MODELS) macros/*.sv --out $(SCAN_DIR)/chains.svh $(SCAN_NETLISTS)
+	$(call netlist_sim_command,-I $(SCAN_DIR) --top $(LEVEL)_scan_tb tests/scan/$(LEVEL)_scan_tb.sv \
+	  $(SCAN_NETLISTS) $(CELL_MODELS) macros/*.sv) > $(SCAN_DIR)/sim.log 2>&1 || (cat $(SCAN_DIR)/sim.log; exit 1)
+	cat $(SCAN_DIR)/sim.log
+
+# one bank flop with its scan enable tied low must fail the shift, though the chain still traces
+scan-sim-fails: $(CHECK_VIEWS_$(CHECK_STAGE))
+	mkdir -p $(CHECKS_DIR)/cases
+	sed -f tests/cases/scan_enable_cut.sed $(NETLIST_rce_bank) > $(CHECKS_DIR)/cases/scan_enable_cut.v
+	cmp -s $(NETLIST_rce_bank) $(CHECKS_DIR)/cases/scan_enable_cut.v && { echo "scan-sim-fails: the edit matched nothing"; exit 1; } || true
+	! $(MAKE) --no-print-directory scan-sim LEVEL=rce_bank CHECK_STAGE=none SCAN_NETLISTS=$(CHECKS_DIR)/cases/scan_enable_cut.v \
+	  SCAN_DIR=$(CHECKS_DIR)/cases/scan_enable_cut > $(CHECKS_DIR)/cases/scan_enable_cut.txt 2>&1
+	grep -E '(^pass|fail): ' $(CHECKS_DIR)/cases/scan_enable_cut.txt
+	grep -q '^pass: all [0-9]* scan flops on a chain' $(CHECKS_DIR)/cases/scan_enable_cut.txt
+	grep -q 'fail: chain [0-9]* has [0-9]* wrong bits' $(CHECKS_DIR)/cases/scan_enable_cut.txt
+
+# each level's RTL and netlist from an all-X start: no control output unknown once the reset has acted
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_ARGS ?=
+reset-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
+	$(call require,$(LEVEL_NETLISTS_rce_top),reset sim)
+	mkdir -p $(RESET_DIR)
+	@failed=0; for level in $(CHECK_LEVELS); do \
+	  files=$$(python3 scripts/bench_runs.py $$level files | tr ' ' '\n' | grep '^rtl/' | tr '\n' ' '); \
+	  netlists="$(NETLIST_rce_top) $(NETLIST_rce_bank)"; \
+	  [ $$level = rce_bank ] && netlists="$(NETLIST_rce_bank)"; \
+	  echo "== $$level RTL"; \
+	  $(call sim_command,$${level}_reset_tb,tests/reset/$${level}_reset_tb.sv $$files,$(RESET_ARGS)) \
+	    > $(RESET_DIR)/$${level}_rtl.log 2>&1 || failed=1; \
+	  grep -E '^(pass|ERROR|fail)' $(RESET_DIR)/$${level}_rtl.log; \
+	  echo "== $$level netlist"; \
+	  $(call netlist_sim_command,--top $${level}_reset_tb tests/reset/$${level}_reset_tb.sv $$netlists $(CELL_MODELS) macros/*.sv $(RESET_ARGS)) \
+	    > $(RESET_DIR)/$${level}_netlist.log 2>&1 || failed=1; \
+	  grep -E '^(pass|ERROR|fail)' $(RESET_DIR)/$${level}_netlist.log; \
+	done; exit $$failed
+
+# with the resets never asserted the control outputs stay unknown
+reset-sim-fails:
+	mkdir -p $(CHECKS_DIR)/cases
+	! $(MAKE) --no-print-directory reset-sim RESET_ARGS=+no_reset RESET_DIR=$(CHECKS_DIR)/cases/no_reset \
+	  > $(CHECKS_DIR)/cases/no_reset.txt 2>&1
+	grep -E 'fail: ' $(CHECKS_DIR)/cases/no_reset.txt
+
+# the top flat with its four banks: setup at SS and hold at FF, in both modes, worst slack by bank port group
+FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_CLOCKS_placed := ideal
+FLAT_CLOCKS_final := propagated
+# the query register T1q sits at the middle of the north edge, over u_bank1
+NEAREST_QUERY_BANK := pq_valid u_bank1
+flat_libs = $(foreach vt,$(VTS),$(call cell_libs,$(vt),$(1))) \
+  $(foreach macro,$(sort $(MACROS_rce_top) $(MACROS_rce_bank)),$(LIB_DIR)/$(macro).lib)
+flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
+	mkdir -p $(FLAT_DIR)
+	python3 scripts/budget_groups.py constraints/rce_bank.func.sdc > $(FLAT_DIR)/groups.txt
+	for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_SDC=constraints/rce_top.$$mode.sdc \
+	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) \
+	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
+	  FLAT_GROUPS=$(FLAT_DIR)/groups.txt FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FLAT_OUT=$(FLAT_DIR)/$${mode}_$${corner}.txt \
+	  $(call check_layout,$(FLAT_DIR)/$${mode}_$${corner}.log,scripts/flat_timing.tcl) > /dev/null \
+	  || { rm -f $(FLAT_DIR)/$${mode}_$${corner}.txt; tail -5 $(FLAT_DIR)/$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	python3 scripts/flat_table.py --stage $(CHECK_STAGE) --nearest $(NEAREST_QUERY_BANK) $(FLAT_DIR)/groups.txt $(FLAT_DIR)/{func,shift}_{SS,FF}.txt | tee $(FLAT_DIR)/summary.txt
+
+# the targets that sign-off does not measure, on each level's layout
+LAYOUT_placed = $(BUILD)/$(1)/place.def
+LAYOUT_final = $(BUILD)/signoff/$(1)/layout/final.def
+OUTLINE_ARGS_rce_bank := --aspect 1:2 --aspect-tolerance 0.01
+OUTLINE_ARGS_rce_top := --aspect 2.4:1 --aspect-tolerance 0.02 --block rce_bank --channel-max 12
+LAYER_ARGS_rce_bank := --signal-top M6 --supply-top M6
+LAYER_ARGS_rce_top := --signal-top M7 --supply-top M9 --supply-layers M8 M9
+outline_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS_$(1))
+own_step = echo "== $(1)"; $(2) || failed=1;
+define own_level_checks
+$(call own_step,$(1) outline and utilization,python3 scripts/check_outline.py $(call LAYOUT_$(CHECK_STAGE),$(1)) \
+  --lef $(call outline_lefs,$(1)) $(OUTLINE_ARGS_$(1)))
+$(call own_step,$(1) routing layers,python3 scripts/check_layers.py $(call LAYOUT_$(CHECK_STAGE),$(1)) $(LAYER_ARGS_$(1)))
+$(call own_step,$(1) SLVT share,python3 scripts/slvt_share.py $(call LAYOUT_$(CHECK_STAGE),$(1)))
+endef
+own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
+	mkdir -p $(CHECKS_DIR)/own
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call own_level_checks,$(level))) \
+	$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
+	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54 --utilization-tolerance 1) \
+	for mode in func shift; do for corner in SS FF; do \
+	  echo "== clocks in $$mode mode at $$corner"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" \
+	  FLAT_SDC=constraints/rce_top.$$mode.sdc LIMIT_SDCS=constraints/rce_bank.$$mode.sdc \
+	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) FLAT_CLOCKS=propagated \
+	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
+	  $(call check_layout,$(CHECKS_DIR)/own/clocks_$${mode}_$${corner}.log,scripts/check_clocks.tcl) \
+	    | grep -E '^(pass|fail|figure|note|check clocks|Error)' || failed=1; \
+	done; done; \
+	exit $$failed
+
+# each own check on a bad input: it must fail, for the reason named
+CASES_DIR := $(CHECKS_DIR)/cases
+expect_failure = echo "== $(1)"; if $(2) > $(CASES_DIR)/$(3).txt 2>&1; then echo "$(1): passed on a bad input"; failed=1; \
+  elif grep -E '$(4)' $(CASES_DIR)/$(3).txt; then :; else echo "$(1): failed for another reason"; tail -5 $(CASES_DIR)/$(3).txt; failed=1; fi;
+own-checks-fail: $(CHECK_VIEWS_placed)
+	mkdir -p $(CASES_DIR)
+	sed -f tests/cases/wide_channel.sed $(BUILD)/rce_top/place.def > $(CASES_DIR)/wide_channel.def
+	sed -f tests/cases/supply_on_m7.sed $(BUILD)/rce_bank/place.def > $(CASES_DIR)/supply_on_m7.def
+	sed -f tests/cases/all_slvt.sed $(BUILD)/rce_bank/place.def > $(CASES_DIR)/all_slvt.def
+	sed -f tests/cases/clock_slew_limit.sed constraints/rce_top.func.sdc > $(CASES_DIR)/clock_slew_limit.sdc
+	@failed=0; \
+	$(call expect_failure,u_bank3 moved east,python3 scripts/check_outline.py $(CASES_DIR)/wide_channel.def \
+	  --lef $(call outline_lefs,rce_top) $(OUTLINE_ARGS_rce_top),wide_channel,^fail: channel u_bank2 to u_bank3) \
+	$(call expect_failure,the grown placement taken as the RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/place.def \
+	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54,freeze_utilization,^fail: rce_bank cells and macros fill) \
+	$(call expect_failure,bank supply straps on M7,python3 scripts/check_layers.py $(CASES_DIR)/supply_on_m7.def \
+	  $(LAYER_ARGS_rce_bank),supply_on_m7,^fail: rce_bank supply wires on .*M7) \
+	$(call expect_failure,every LVT cell of the bank made SLVT,python3 scripts/slvt_share.py $(CASES_DIR)/all_slvt.def,all_slvt,is over 35%) \
+	$(call expect_failure,clocks of the placed design without a tree,env FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$(call flat_libs,SS)" LIMIT_SDCS=constraints/rce_bank.func.sdc \
+	  FLAT_SDC=$(CASES_DIR)/clock_slew_limit.sdc FLAT_CLOCKS=propagated TOP_NETLIST=$(call netlist_placed,rce_top) BANK_NETLIST=$(call netlist_placed,rce_bank) \
+	  TOP_SPEF=$(call spef_placed,rce_top) BANK_SPEF=$(call spef_placed,rce_bank) \
+	  $(call check_layout,$(CASES_DIR)/clocks.log,scripts/check_clocks.tcl),clocks,^fail: func SS: (at most|worst clock-path slew)) \
+	$(call expect_failure,flat timing without the bank netlist,$(MAKE) --no-print-directory flat-timing CHECK_STAGE=placed \
+	  NETLIST_rce_bank=$(CASES_DIR)/absent.v FLAT_DIR=$(CASES_DIR)/flat,flat_missing,absent.v \(BANK_NETLIST\) is missing) \
+	exit $$failed
+
+# power and static drop by rail from each level's sign-off run; the drops of the two levels add
+IR_DROP_LIMIT_PCT := 3
+power-record:
+	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)

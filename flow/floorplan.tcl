@@ -37,6 +37,10 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set column_order {rate_state rate_copy pacing}
+
+# a gap of ten M4 tracks between arrays of a column, so that wires between
+# their pins and obstructions keep their spacing
+set macro_gap 0.48
 foreach column {0 1} {
   # macro pins sit on the M4 track grid when the origin is a multiple of 48 nm
   set y [expr {ceil($core_bottom / 0.048) * 0.048}]
@@ -60,7 +64,7 @@ foreach column {0 1} {
       place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $y] -orientation R0 -exact
     }
     $inst setPlacementStatus FIRM
-    set y [expr {ceil(($y + $height) / 0.048) * 0.048}]
+    set y [expr {ceil(($y + $height + $macro_gap) / 0.048) * 0.048}]
   }
 }
 

@@ -36,21 +36,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # the RTL ties the scan outputs low; the tie goes once the chain drives the port
+  # the RTL ties the scan outputs low; the tie and its port buffers go once the chain drives the port
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL" && [$tied getBTermCount] == 0} {
-    set loads [lmap term [$tied getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $loads] == 0} {
-      foreach term [$tied getITerms] {
-        if {[string match TIE* [[[$term getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$term getInst]
-        }
-      }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
+  while {$tied ne "NULL" && [$tied getBTermCount] == 0} {
+    set driver NULL
+    set loads 0
+    foreach term [$tied getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        incr loads
       }
     }
+    if {$loads > 0 || $driver eq "NULL"} break
+    set next NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set next [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   $scan_out connect $previous
   puts "scan chain $chain: [llength $members] flops"

@@ -3,7 +3,8 @@ design = "designs/rce_bank.json"
 
 [files]
 synth = "build/rce_bank/synth.v"
-def = "build/rce_bank/place.def"
+def = "build/rce_bank/final.def"
+gds = "build/rce_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +75,8 @@ input_ns = [-0.035, 0.180]
 [[timing.port]]
 name = "scan_in*"
 input_ns = [-0.035, 0.180]
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[8]"]
+reason = "bit 8 of the queue entry's flow index is used only at FLOWS_PER_BANK = 512, and the top drives it low at 256 (Queue entry in the specification)"

@@ -18,7 +18,7 @@
   logic bank_ready;
   logic scan_en = 1'b0;
   logic [3:0] scan_in = '0;
-  logic [3:0] scan_out;
+  logic [3:0] scan_out;  // not judged, the stitched chains drive it in a netlist
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -312,8 +312,6 @@
         mismatch("pa_rate", expect_rate[slot], pa_rate);
       if (bank_ready !== expect_ready)
         mismatch("bank_ready", expect_ready, bank_ready);
-      if (scan_out !== 4'b0)
-        mismatch("scan_out", 0, scan_out);
       if (scrub_hold !== expect_hold)
         mismatch("scrub_hold", expect_hold, scrub_hold);
       if (ready && scrub_hold === 1'b1 && !hold_seen) begin
