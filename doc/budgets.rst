@@ -130,3 +130,116 @@ timed as ordinary data and has no exception.
 A negative minimum means that data may change before the bank's mean clock
 edge. The bank's own hold repair covers it at the pin registers. In shift mode
 the same budgets hold against the 10 ns shift clock.
+
+Budget record
+-------------
+
+The first flat timing of both levels (``make flat-timing``, run record Flat
+timing of the placed levels) is the reference for the single rebudget. It links
+the placed netlists of the top and the bank, gives each bank instance the
+bank's own parasitics, and times the top's functional constraints with setup
+at SS and hold at FF. The parasitics are estimated from the placements, the
+clocks are ideal and the memories have typical-only views, so every figure is
+an estimate and the skew between the levels is not yet in it. A slack is the
+worst of any path through the pins of the group at that instance, in ps.
+
+.. list-table:: Setup at SS against the maximum budgets
+   :header-rows: 1
+
+   * - port group
+     - max (ps)
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+   * - ``core_rst_n``, ``ev_valid``, ``ev_data``, ``scan_in``
+     - 180
+     - 418.7
+     - 431.0
+     - 289.8
+     - 256.8
+   * - ``ev_credit``, ``scan_out``
+     - 130
+     - 305.0
+     - 307.1
+     - 307.0
+     - 270.9
+   * - ``cfg_line_rate``, ``cfg_max_stage``, ``cfg_burst_cap``
+     - 505
+     - 573.0
+     - 530.6
+     - 600.2
+     - 505.3
+   * - ``pq_valid``, ``pq_flow``, ``pq_len``
+     - 285
+     - 380.8
+     - 427.5
+     - 470.3
+     - 373.0
+   * - ``pa_valid``, ``pa_grant``, ``pa_rate``, ``scrub_hold``
+     - 270
+     - 199.4
+     - 269.1
+     - 296.0
+     - 192.5
+   * - ``bank_ready``
+     - 355
+     - 151.7
+     - 160.7
+     - 80.3
+     - 86.3
+
+.. list-table:: Hold at FF against the minimum budgets
+   :header-rows: 1
+
+   * - port group
+     - min (ps)
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+   * - ``core_rst_n``, ``ev_valid``, ``ev_data``, ``scan_in``
+     - -35
+     - 17.1
+     - 16.1
+     - 16.1
+     - 15.9
+   * - ``ev_credit``, ``scan_out``
+     - -60
+     - 66.3
+     - 65.3
+     - 64.9
+     - 65.1
+   * - ``cfg_line_rate``, ``cfg_max_stage``, ``cfg_burst_cap``
+     - 35
+     - 37.9
+     - 61.8
+     - 37.8
+     - 68.2
+   * - ``pq_valid``, ``pq_flow``, ``pq_len``
+     - -30
+     - 124.3
+     - 75.5
+     - 76.1
+     - 112.6
+   * - ``pa_valid``, ``pa_grant``, ``pa_rate``, ``scrub_hold``
+     - -50
+     - 109.5
+     - 67.4
+     - 58.7
+     - 106.8
+   * - ``bank_ready``
+     - -20
+     - 239.8
+     - 217.6
+     - 244.5
+     - 279.1
+
+Every group meets setup and hold at every instance. The least setup slack is
+80.3 ps, on ``bank_ready`` of ``u_bank2``. The least hold slack at a bank port
+is 15.9 ps, on the scan input path of ``u_bank3``, which the functional mode
+still times because case analysis on ``scan_en`` does not cut the scan flop's
+SI arc. The query to the nearest bank (``u_bank1``) holds by 75.5 ps (design
+review, R12), and that margin must still cover the skew between the levels
+once both trees are built. The shift mode gives the same hold slacks and over
+7.6 ns of setup slack. No budget has been changed.

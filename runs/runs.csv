@@ -6,3 +6,9 @@ bank-place-3,rce_bank,placement with setup repair,29.7,0.0,-18.7,,,2077.6,commit
 top-place-1,rce_top,placement on first bank abstract,33.8,0.0,,,,,ring node region empty after scan swap
 top-place-2,rce_top,placement on placed bank abstract,12.6,0.0,15.8,,,,regions made after the swap; config bus to u_bank3 worst
 top-place-3,rce_top,placement on placed bank abstract,27.8,0.0,15.9,,,,commit 6ec6be5; 15571 placed cells; 65% utilization
+bank-cts-1,rce_bank,clock tree with setup and hold repair,23.8,0.0,8.0,,,2158.0,propagated clocks on placement estimates; hold at FF; 711 hold buffers; skew 31.4 ps at SS
+bank-route-1,rce_bank,global route,26.1,0.0,4.7,0,,2158.0,judged before detailed routing; hold at FF
+bank-route-2,rce_bank,detailed route with fill,20.3,0.0,7.2,0,0,2180.1,extracted; 226 hold buffers on global routes; router clean; check_drc 2 markers at abutting register files
+bank-signoff-1,rce_bank,full sign-off,24.7,,6.6,0,0,2149.7,FAIL structure (ev_data[8] unread; scan_out nets left on the stitch's tie buffers) and ir 0.675%
+bank-pdn-try-1,rce_bank,full flow with M5 straps at 2.7 um,21.7,0.0,6.8,0,,2168.1,trial grid outside the committed flow; ir 0.427% VDD and 0.41% VSS against 0.5%
+bank-signoff-2,rce_bank,full sign-off,25.7,,6.9,0,0,2149.0,FAIL gatesim power ir: the bench compares scan_out with 0 while the chains drive it; record not written
