@@ -12,3 +12,11 @@ bank-route-2,rce_bank,detailed route with fill,20.3,0.0,7.2,0,0,2180.1,extracted
 bank-signoff-1,rce_bank,full sign-off,24.7,,6.6,0,0,2149.7,FAIL structure (ev_data[8] unread; scan_out nets left on the stitch's tie buffers) and ir 0.675%
 bank-pdn-try-1,rce_bank,full flow with M5 straps at 2.7 um,21.7,0.0,6.8,0,,2168.1,trial grid outside the committed flow; ir 0.427% VDD and 0.41% VSS against 0.5%
 bank-signoff-2,rce_bank,full sign-off,25.7,,6.9,0,0,2149.0,FAIL gatesim power ir: the bench compares scan_out with 0 while the chains drive it; record not written
+top-cts-1,rce_top,clock tree on the placed bank abstract,3.9,0.0,-12.9,,,2527.6,bank clock pin 1469 fF without insertion delay; 2400 hold buffers; global route overflowed at the mouth of the south strip
+top-route-1,rce_top,global route on the routed bank abstract,21.8,0.0,3.9,,,2456.5,slew repair on global routes added 3875 buffers to nets over the banks; incremental route failed with 2255 gcell edges short of tracks; step removed
+top-route-2,rce_top,detailed route,22.3,0.0,7.3,0,16,2493.1,global-route figures; violations at south ring pins beside M5 straps and ring port buffers kept out of the corner region; 7 left with the pins moved; extraction refused the shorts
+top-route-3,rce_top,detailed route with fill,11.0,0.0,5.6,0,0,2456.5,extracted; pins clear of the M5 straps and port buffers in their regions; IR 8.0% VDD 4.5% VSS without bank power
+top-route-4,rce_top,detailed route with fill,15.8,0.0,5.7,0,0,2491.9,mesh of M7 straps and 2 um M8 and M9 at 6 um; IR 2.07% without bank power
+top-route-5,rce_top,detailed route with fill,-0.1,-0.1,7.5,0,0,2509.6,bank views of the current routed bank; pq inputs padded for hold take the setup slack
+top-route-6,rce_top,detailed route with fill and GDS,29.4,0.0,7.5,0,0,2514.5,setup margin 10 ps at the tree and 15 ps on global routes; bank means within 7.1 ps of the top mean
+bank-signoff-2,rce_bank,sign-off PASS,23.3,0.0,6.8,0,0,2141.4,commit d6dc9e6; 0.42% drop; 42.1 mW
