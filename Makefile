@@ -174,11 +174,12 @@ $(BUILD)/size/%/rce_bank/synth.v: FORCE
 	sed -i 's/FLOWS_PER_BANK = [0-9]*;/FLOWS_PER_BANK = $*;/' $(BUILD)/size/$*/rtl/rce_pkg.sv
 	$(MAKE) --no-print-directory synth LEVEL=rce_bank BUILD=$(BUILD)/size/$* RTL_FILES="$(patsubst rtl/%,$(BUILD)/size/$*/rtl/%,$(RTL_FILES))"
 
-# layout picture of the placed level
+# layout picture of a level at a stage
 IMAGE_RESOLUTION ?= 0.1
-image: $(LEVEL_DIR)/place.def
+IMAGE_STAGE ?= place
+image: $(LEVEL_DIR)/$(IMAGE_STAGE).def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/place.def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)_place.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)_$(IMAGE_STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LEVEL_DIR)/image.log 2>&1 || (tail -20 $(LEVEL_DIR)/image.log; exit 1)
 
 # every bench run of a level in the four-state simulator
