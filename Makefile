@@ -54,8 +54,8 @@ export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS F
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
 
 STAGES := synth floorplan pdn scan place
-.PHONY: sim image size all synth floorplan pdn scan place cts route finish gds ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
-all: place
+.PHONY: signoff handoff sim image size all synth floorplan pdn scan place cts route finish gds ci ci-flow check-floorplan check-floorplan-fails slvt equivalence signoff-early FORCE
+all: handoff
 
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
@@ -207,12 +207,12 @@ placed-views:
 placed-views-%:
 	@$(MAKE) --no-print-directory placed-views LEVEL=$*
 
-# netlists and parasitics of the checks: placed with estimated wires, or final from sign-off
+# netlists and parasitics of the checks: placed with estimated wires, or the final layout with extracted ones
 CHECK_STAGE ?= placed
 netlist_placed = $(CHECKS_DIR)/$(1)/placed/netlist.v
-netlist_final = $(BUILD)/signoff/$(1)/layout/final.v
+netlist_final = $(BUILD)/$(1)/final.v
 spef_placed = $(CHECKS_DIR)/$(1)/placed/estimate.spef
-spef_final = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+spef_final = $(BUILD)/$(1)/final.spef
 CHECK_VIEWS_placed := $(foreach level,$(CHECK_LEVELS),placed-views-$(level))
 NETLIST_rce_bank ?= $(call netlist_$(CHECK_STAGE),rce_bank)
 NETLIST_rce_top ?= $(call netlist_$(CHECK_STAGE),rce_top)
@@ -301,7 +301,7 @@ flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
 
 # the targets that sign-off does not measure, on each level's layout
 LAYOUT_placed = $(BUILD)/$(1)/place.def
-LAYOUT_final = $(BUILD)/signoff/$(1)/layout/final.def
+LAYOUT_final = $(BUILD)/$(1)/final.def
 OUTLINE_ARGS_rce_bank := --aspect 1:2 --aspect-tolerance 0.01
 OUTLINE_ARGS_rce_top := --aspect 2.4:1 --aspect-tolerance 0.02 --block rce_bank --channel-max 12
 LAYER_ARGS_rce_bank := --signal-top M6 --supply-top M6
@@ -362,3 +362,22 @@ IR_DROP_LIMIT_PCT := 3
 power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
 	  $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json)
+
+# every level to GDS, the sign-off command at each and the own checks; its failures are the next work
+signoff:
+	bash scripts/signoff.sh
+
+# hand-off views of both levels
+HANDOFF_DIR ?= $(BUILD)/handoff
+handoff:
+	$(MAKE) --no-print-directory gds LEVEL=rce_bank
+	$(MAKE) --no-print-directory bank-abstract
+	$(MAKE) --no-print-directory gds LEVEL=rce_top
+	mkdir -p $(HANDOFF_DIR)
+	for level in rce_bank rce_top; do \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF_DIR)/ && \
+	  for file in final.gds final.v final.spef; do mv $(HANDOFF_DIR)/$$file $(HANDOFF_DIR)/$$level.$${file#final.}; done && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/ || exit 1; \
+	done
+	cp $(BANK_VIEWS)/rce_bank.lef $(BANK_VIEWS)/rce_bank_ss.lib $(BANK_VIEWS)/rce_bank_tt.lib $(BANK_VIEWS)/rce_bank_ff.lib $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)

@@ -29,7 +29,7 @@ step "rce_bank floorplan and scan targets" make --no-print-directory check-floor
 step "floorplan check fails on a flipped macro" make --no-print-directory check-floorplan-fails LEVEL=rce_bank
 step "rce_bank placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank
 step "rce_bank early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank
-step "rce_bank abstract" make --no-print-directory bank-abstract
+step "rce_bank abstract from the placement" make --no-print-directory bank-abstract BANK_SOURCE=build/rce_bank/place.odb
 step "rce_top synthesis" make --no-print-directory synth LEVEL=rce_top
 step "rce_top early sign-off" make --no-print-directory signoff-early LEVEL=rce_top EARLY_INPUT=build/rce_top/synth.v
 

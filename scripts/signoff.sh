@@ -1,0 +1,49 @@
+#!/bin/bash
+# both levels from a clean checkout to GDS, the sign-off command at each, then the own checks on the final layouts
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+verdict() {
+  local level=$1
+  signoff run signoff/$level.toml -j 6 --out build/signoff/$level | tee build/signoff-$level.log
+  tail -1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
+}
+
+step "rce_bank to GDS" make --no-print-directory gds LEVEL=rce_bank
+step "rce_bank sign-off" verdict rce_bank
+step "rce_bank views" make --no-print-directory bank-abstract
+step "rce_top to GDS" make --no-print-directory gds LEVEL=rce_top
+step "rce_top sign-off" verdict rce_top
+for level in rce_bank rce_top; do
+  step "$level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final
+done
+step "scan shift fails on a cut enable" make --no-print-directory scan-sim-fails CHECK_STAGE=final
+step "reset from X" make --no-print-directory reset-sim CHECK_STAGE=final
+step "reset from X fails without reset" make --no-print-directory reset-sim-fails CHECK_STAGE=final
+step "flat timing" make --no-print-directory flat-timing CHECK_STAGE=final
+step "own targets" make --no-print-directory own-checks CHECK_STAGE=final
+step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
+step "power and drop by rail" make --no-print-directory power-record
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
