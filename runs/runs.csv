@@ -19,4 +19,6 @@ top-route-3,rce_top,detailed route with fill,11.0,0.0,5.6,0,0,2456.5,extracted; 
 top-route-4,rce_top,detailed route with fill,15.8,0.0,5.7,0,0,2491.9,mesh of M7 straps and 2 um M8 and M9 at 6 um; IR 2.07% without bank power
 top-route-5,rce_top,detailed route with fill,-0.1,-0.1,7.5,0,0,2509.6,bank views of the current routed bank; pq inputs padded for hold take the setup slack
 top-route-6,rce_top,detailed route with fill and GDS,29.4,0.0,7.5,0,0,2514.5,setup margin 10 ps at the tree and 15 ps on global routes; bank means within 7.1 ps of the top mean
-bank-signoff-2,rce_bank,sign-off PASS,23.3,0.0,6.8,0,0,2141.4,commit d6dc9e6; 0.42% drop; 42.1 mW
+bank-signoff-3,rce_bank,sign-off PASS,23.3,0.0,6.8,0,0,2141.4,commit d6dc9e6; 0.42% drop; 42.1 mW
+top-signoff-1,rce_top,full sign-off,28.4,,7.4,0,,2514.5,FAIL structure drc lvs record and OPEN levels: mirrored banks misplaced in the GDS broke 52 deck rules; scan_out 16 to 19 kept their tie buffers; 22 reserved fb_data bits unlisted
+top-route-7,rce_top,detailed route with fill and GDS,22.9,0.0,7.6,0,0,2525.2,tie buffers of the scan outputs removed by the stitch; bank abstract by full path so the merge places the mirrored banks
