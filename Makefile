@@ -98,11 +98,11 @@ finish: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 
 $(LEVEL_DIR)/cts.stamp: $(LEVEL_DIR)/place.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/place.odb $(CTS_TCL) flow/open_corners.tcl $(SDC) "=$(FAST_LIBS)"
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/place.odb $(CTS_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC) "=$(FAST_LIBS)"
 $(LEVEL_DIR)/route.stamp: $(LEVEL_DIR)/cts.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(SDC)
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
 $(LEVEL_DIR)/final.stamp: $(LEVEL_DIR)/route.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(SDC)
+	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
 
 $(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.stamp
 	$(call pnr_command,cts,$(CTS_TCL))

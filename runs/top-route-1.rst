@@ -32,7 +32,7 @@ slew aim of 50 ps and no non-default rule. The builder takes the insertion
 delay of the bank views into account, but left each bank clock pin 44 to
 78 ps early at SS against the top's mean. Delay buffers (BUFx4) are therefore
 put in front of each bank clock pin after the tree, one at a time, while they
-bring the worst corner closer to the mean. Two or three buffers a bank were
+bring the worst corner closer to the mean. Two to four buffers a bank were
 kept.
 
 .. list-table::
@@ -44,29 +44,30 @@ kept.
      - port registers less top mean (ps)
      - ring_clk port registers (ps)
    * - SS
-     - 340.7
-     - -7.1 to 0.7
-     - -7.2 to 5.5
-     - -1.8 to 1.7
+     - 351.9
+     - -5.1 to 10.1
+     - -3.9 to 9.4
+     - -1.7 to 2.1
    * - TT
-     - 254.8
-     - -2.9 to 0.1
-     - -5.6 to 5.1
-     - -1.8 to 1.5
+     - 262.3
+     - -3.8 to 7.8
+     - -3.2 to 5.6
+     - -1.3 to 2.1
    * - FF
-     - 207.1
-     - -1.9 to -0.8
-     - -4.5 to 6.3
-     - -1.9 to 1.6
+     - 212.6
+     - -3.8 to 6.6
+     - -4.9 to 4.8
+     - -1.2 to 2.1
 
 The figures are those of the final extracted layout. A bank mean is the
 arrival at its clock pin plus the midpoint of the minimum and maximum clock
-tree paths of its view. The slowest edge at any register clock pin is 48.6 ps
+tree paths of its view. The slowest edge at any register clock pin is 47.8 ps
 at any corner. The constraints are read again with the tree built. Hold was
-then 49.9 ps short at SS, and repair with 10 ps of setup margin and 5 ps of
-hold margin added 939 hold buffers. Of the 1,178 hold buffers of the final
-layout, 881 stand behind input port buffers, whose minimum delays are 0 against
-the mean.
+then 50.2 ps short at SS, and repair with 10 ps of setup margin and 5 ps of
+hold margin added 1,034 hold buffers. Of the 1,200 hold buffers of the final
+layout, 859 stand behind input port buffers, whose minimum delays are 0 against
+the mean. Without the setup margin the padded query inputs took the last of the
+setup slack (-0.1 ps at SS after extraction).
 
 Routing
 -------
@@ -89,10 +90,23 @@ The pins now keep 0.1 um clear of the M5 straps, and every port buffer whose
 pin lies in a region joins that region at its pin. The router then finished
 with no violation.
 
-The last global route ended with no overflow, its tightest spot at 110% of what
-the detailed router can fill, at the north end of the channel east of
-``u_bank1``. The kit has no antenna rules, and ``check_antennas`` found
+The last global route ended with no overflow, its tightest spot at 106% of what
+the detailed router can fill, at the mouth of the south strip. The kit has no antenna rules, and ``check_antennas`` found
 nothing after the global and the detailed route.
+
+GDS
+---
+
+The GDS merge first placed the two mirrored banks a bank width west of their
+places, over ``u_bank1`` and ``u_bank2``, and sign-off's decks failed on 52
+front-end rules in the overlap::
+
+    fail gds/cells: 4 cells differ between the GDS and the database: u_bank2 (rce_bank) is not at its place in the GDS, ...
+    Warning: Macro not found in LEF file: rce_bank - creating dummy macro
+
+The merge reads a relative LEF path from the DEF's folder, so it found no bank
+abstract and mirrored an empty cell. The bank abstract is now named by its full
+path, and both mirrored banks stand at their places.
 
 Results
 -------
@@ -107,44 +121,46 @@ Results
      - cells
      - cell area (um2)
    * - placement, ideal clocks
-     - 34.5
+     - 36.8
      -
      - 15.9
-     - 16,085
-     - 2,395.5
+     - 16,075
+     - 2,396.6
    * - tree built, before repair
-     - 4.4
-     - -43.1
-     - -49.9
-     - 16,280
-     - 2,428.6
+     - -1.2
+     - -40.2
+     - -50.2
+     - 16,245
+     - 2,430.6
    * - tree, after repair
-     - 8.2
-     - 5.8
-     - 20.2
-     - 17,213
-     - 2,473.7
+     - 16.2
+     - 5.7
+     - 19.5
+     - 17,419
+     - 2,497.5
    * - global routes
-     - 10.8
-     - 2.4
-     - 19.4
-     - 17,213
-     - 2,473.7
+     - 15.5
+     - 5.0
+     - 19.1
+     - 17,419
+     - 2,497.5
    * - global routes, after repair
-     - 27.6
+     - 19.2
      - 7.6
-     - 27.6
-     - 17,450
-     - 2,514.5
+     - 28.3
+     - 17,617
+     - 2,525.2
    * - detailed routes, extracted
-     - 29.4
-     - 7.5
-     - 27.1
-     - 17,450
-     - 2,514.5
+     - 22.9
+     - 7.6
+     - 23.5
+     - 17,617
+     - 2,525.2
 
 TNS was 0 at every stage after repair. Detailed routing left no violation, and
-the router reports 173,734 um of wire. Cells exclude taps and fill.
+the router reports 173,348 um of wire. Cells exclude taps and fill. The
+figures are those of the run that went to sign-off, on the routed bank whose
+GDS has the checksum 0014f0a1.
 
 Not checked
 -----------

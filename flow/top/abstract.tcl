@@ -18,9 +18,18 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc $views/rce_bank.model.sdc
 
-estimate_parasitics -placement
+# a routed bank is timed on its own extracted wires and built tree
+set spef [file rootname $::env(BANK_DB)].spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_sdc $views/rce_bank.model.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  read_sdc $views/rce_bank.model.sdc
+  estimate_parasitics -placement
+}
 set corner [string tolower $::env(CORNER)]
 write_abstract_lef -bloat_occupied_layers $views/rce_bank.lef
 write_timing_model -library_name rce_bank_$corner -cell_name rce_bank $views/rce_bank_$corner.lib

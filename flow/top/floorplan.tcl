@@ -82,7 +82,9 @@ for {set queue 0} {$queue < 4} {incr queue} {
 }
 
 # rows, taps and keep-outs
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The taps are the bank's own master, because the well check of the merged layout counts only the taps
+# whose master the top also places, and the bank's n-wells would otherwise reach none.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2.16 -halo_width_y 1.08
 for {set bank 1} {$bank < 4} {incr bank} {
   set east_end [expr {$bank_x([expr {$bank - 1}]) + $bank_width}]
@@ -109,7 +111,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set_io_pin_constraint -pin_names [get_ports $chains] \
     -region bottom:[expr {$bank_x($bank) + 2}]-[expr {$bank_x($bank) + $bank_width - 2}]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# M5 pins on the south and north edges keep 0.1 um clear of the M5 strap pairs of the power grid, which
+# start 0.24 um in and repeat every 5.4 um, because the router cannot leave a pin that hugs a strap.
+set excludes {}
+for {set x 0.24} {$x < $die_width} {set x [expr {$x + 5.4}]} {
+  set span [format "%.3f-%.3f" [expr {max(0.0, $x - 0.1)}] [expr {$x + 0.412}]]
+  lappend excludes -exclude bottom:$span -exclude top:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excludes
 
 write_db $stage_dir/floorplan.odb
 write_def $stage_dir/floorplan.def

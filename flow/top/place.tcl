@@ -51,6 +51,26 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 
+# The legalizer keeps every cell outside a region out of it, so a port buffer whose pin lies in a region
+# joins that region and goes to its pin. Left out, the ring port buffers crowd the mouth of the south
+# strip east of the corner region.
+set buffer_cells [lmap cell [get_lib_cells */BUF*] {get_name $cell}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ni $buffer_cells} continue
+  set pin_box [$bterm getBBox]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {[$pin_box xMin] >= [$box xMin] && [$pin_box xMax] <= [$box xMax] && [$pin_box yMin] >= [$box yMin] && [$pin_box yMax] <= [$box yMax]} {
+      [$block findGroup [$region getName]] addInst $buffer
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    }
+  }
+}
+detailed_placement
+
 # setup repair on placed wires
 estimate_parasitics -placement
 repair_timing -setup

@@ -72,19 +72,30 @@ dict for {chain units} $chain_units {
     incr count
   }
 
-  # the RTL ties the scan outputs low, and the tie goes once the chain drives the port
+  # The RTL ties the scan outputs low, through buffers after synthesis. The tie and its buffers go, one
+  # driver at a time back from the port, once the chain drives the port.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL" && [$tied getBTermCount] == 0} {
+  while {$tied ne "NULL" && [$tied getBTermCount] == 0} {
+    set driver NULL
+    set loads 0
     foreach term [$tied getITerms] {
-      set driver [$term getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0 || $driver eq "NULL"} break
+    set upstream NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set upstream [$term getNet]
+      }
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $upstream
   }
   $scan_out connect $previous
   puts "scan chain $chain: $count flops"
