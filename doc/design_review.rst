@@ -109,14 +109,17 @@ column states, and no requirement was eased.
      - moderate
      - SRAM clocks gated by their enables. IR-drop split of 0.5% in a bank
        and 2.5% in the top, with bumps modelled as spread source points.
-     - sign-off power and IR checks at both levels, not run yet
+     - sign-off power and IR checks: bank 0.42% (runs/bank-signoff-3.rst),
+       top 2.08% (runs/top-signoff-1.rst)
    * - R12
      - Hold from the top's query register to the nearest bank at FF fails by
        about 61 ps once the skew between the levels is counted.
      - moderate
      - The top's tree drives each bank clock pin early by the bank's
        insertion delay, and the remaining skew is in the port budgets.
-     - flat hold timing at FF for each port of each instance, not run yet
+     - flat hold timing at FF for each port of each instance, on the placed
+       design so far (runs/top-flat-1.rst), and the clock means of the
+       routed top (runs/top-signoff-1.rst)
    * - R13
      - At 512 flows a macro column is 190 um in a core of about 146 um.
      - minor

@@ -207,25 +207,31 @@ Power grid
      - 0.288
      - 5.4
      - cell straps
+   * - M7
+     - 0.544
+     - 5.4
+     - straps joining M6 to M8, over the banks too
    * - M8
-     - 1.6
-     - 21.6
-     - mesh over the west column and along the south edge
+     - 2.0
+     - 6.0
+     - mesh over the whole die
    * - M9
-     - 1.6
-     - 21.6
-     - mesh over the whole die, top supply pins
+     - 2.0
+     - 6.0
+     - mesh over the whole die, fed at the bumps
 
-Each bank is fed from M9 through stacked vias onto its M6 supply straps, and
-each memory from the M5 straps onto its M4 pins. The via stacks from M6 up to
-M9 and the vias from M8 to M9 are given an explicit cut pitch (0.08 um and
+Each bank is fed from M9 through M8 and M7 straps onto its M6 supply straps,
+and each memory from the M5 straps onto its M4 pins. The vias from M6 to M7
+and from M8 to M9 are given an explicit cut pitch (0.34 by 0.08 um and
 0.114 um), because the default via arrays break the via spacing rules above
-M6. The generator widens the V6 and V8 cut pitch beyond 0.08 um where the cut
-size needs it. The vias have not yet been checked by DRC.
+M6.
 
-The power grid generator stops the M8 straps short of the queue column, so
-only M9 runs over the queues and the banks. The static IR drop has not yet
-been analysed.
+The supplies are fed at the bump positions of the integration notes, each
+bump as nine source points on a 20 um grid over its 40 um pad. The first
+grid, with M8 and M9 at 1.6 um on a 21.6 um pitch and no M7, dropped 8.0% on
+VDD. The mesh above dropped 2.08% in the third top sign-off run, within the
+top's share of 2.5% (runs/top-signoff-1.rst). That figure counts the banks
+by their Liberty views alone.
 
 Utilization
 -----------
