@@ -16,6 +16,10 @@ foreach lib $::env(FLAT_LIBS) {
 read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design rce_top
+# port delays count from the mean clock arrival once the tree is built, as in sign-off
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 read_spef $::env(TOP_SPEF)
 set banks [lsort [lmap cell [get_cells -filter "ref_name == rce_bank" *] {get_full_name $cell}]]
