@@ -768,6 +768,33 @@ middle of the north edge and the configuration bus. The ring node and the
 configuration registers sit in the south-west corner beside the ring pins.
 Top signals use M1 to M7, and M8 and M9 carry the power mesh.
 
+RTL freeze
+----------
+
+The RTL (``rtl/`` and the memory models in ``macros/``) is frozen at commit
+e96226c. From then on an RTL change needs a reason from a sign-off report, a
+review or a failing test. The frozen outline is below (die areas from the
+sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - ``die_area_um2``
+     - utilization
+   * - ``rce_bank``
+     - 57.888 x 113.940
+     - 55.728 x 111.780 (1:2)
+     - 6,595.8
+     - 54.2% at the floorplan, 60.4% routed
+   * - ``rce_top``
+     - 335.664 x 139.860 (2.4:1)
+     - 335.664 x 139.860
+     - 46,946
+     - 65.3% routed
+
 Size
 ----
 
