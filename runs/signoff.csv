@@ -12,3 +12,19 @@ rce_bank,setup_slack_ns,0.023276
 rce_bank,synth_cells,12051
 rce_bank,timed_endpoints,12898
 rce_bank,wire_length_um,65372.2
+rce_top,bench_event_rate,1
+rce_top,bench_pacing_latency_cycles,7
+rce_top,bench_query_rate,1
+rce_top,cell_area_um2,2489.94
+rce_top,core_area_um2,46946
+rce_top,die_area_um2,46946
+rce_top,excepted_endpoints,336
+rce_top,exceptions,16
+rce_top,hold_slack_ns,0.005819
+rce_top,max_delays_ns,15.84
+rce_top,period_ns,0.84
+rce_top,power_mw,196.219
+rce_top,setup_slack_ns,0.016281
+rce_top,synth_cells,11504
+rce_top,timed_endpoints,14690
+rce_top,wire_length_um,176890
