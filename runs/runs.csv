@@ -25,3 +25,4 @@ top-route-7,rce_top,detailed route with fill and GDS,22.9,0.0,7.6,0,0,2525.2,tie
 top-signoff-2,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc lvs record and OPEN levels: 820 bank n-wells counted untied while the top placed RVT taps; 1 V0.M1.AUX.3 marker; drop 2.08% without the banks' own power
 top-signoff-3,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc record and OPEN levels: top taps in the bank's LVT master; 1 V0.M1.AUX.3 marker at 27.26 61.16; drop 2.08%; 27 checks passed
 top-flat-2,rce_top,flat timing of both routed levels,17.0,0.0,6.3,,,,clean rebuild at 0067b72; every bank port group met at every instance
+top-signoff-2,rce_top,sign-off OPEN (drc),16.3,0.0,5.8,0,1,2489.9,clean rebuild at 0067b72; levels passed; 2.39% drop with bank power
