@@ -24,7 +24,7 @@ write_stage_summary route.repaired
 check_antennas -report_file $stage_dir/route.global.antenna.txt
 
 # detailed route
-detailed_route -output_drc $stage_dir/route.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $stage_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $stage_dir/route.antenna.txt
 
 write_db $stage_dir/route.odb
