@@ -347,3 +347,8 @@ Every port group meets its timing at every instance. The least hold margin
 at a bank port is 20.0 ps (configuration at ``u_bank2``), and the query to
 the nearest bank holds by 118.5 ps (design review, R12). The budgets are not
 changed yet: the single rebudget will tighten each group toward these figures.
+
+After the top's detailed routing moved its lowest layer to M2 (commit 8c47512,
+the signed-off top), the flat run gives 18.0 ps of setup and 6.2 ps of hold,
+20.2 ps of hold margin at the configuration pins of ``u_bank2`` and 120.4 ps
+for the query at ``u_bank1``.

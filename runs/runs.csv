@@ -26,3 +26,5 @@ top-signoff-2,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc lvs record and
 top-signoff-3,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc record and OPEN levels: top taps in the bank's LVT master; 1 V0.M1.AUX.3 marker at 27.26 61.16; drop 2.08%; 27 checks passed
 top-flat-2,rce_top,flat timing of both routed levels,17.0,0.0,6.3,,,,clean rebuild at 0067b72; every bank port group met at every instance
 top-signoff-2,rce_top,sign-off OPEN (drc),16.3,0.0,5.8,0,1,2489.9,clean rebuild at 0067b72; levels passed; 2.39% drop with bank power
+top-signoff-3,rce_top,sign-off PASS,15.0,0.0,5.8,0,0,2489.9,commit 8c47512; M2 lowest routing layer; 2.39% drop with bank power
+top-flat-3,rce_top,flat timing of both routed levels,18.0,0.0,6.2,,,,commit 8c47512; least bank port hold 20.2 ps; query at nearest bank 120.4 ps

@@ -16,51 +16,48 @@ integration in `doc/integration.rst`. Port budgets and their record are in
 
 ## Status
 
-Both levels are routed to GDS. The bank partition is signed off
-(`SIGNOFF PASS`, run bank-signoff-3 at commit d6dc9e6). The top is not signed
-off: its last whole run passed 27 checks and failed DRC on one marker and the
-record, and its `levels` check stays open until the top is rebuilt on the
-signed-off bank. The RTL is not frozen.
+Both levels are routed to GDS from the frozen RTL (commit e96226c). The bank
+partition is signed off (`SIGNOFF PASS`, run bank-signoff-3 at d6dc9e6, and
+again in the clean rebuild of top-signoff-2). The top is signed off as well (`SIGNOFF PASS`, run top-signoff-3 at
+8c47512), on the signed-off bank.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| event rate | 1.0 a cycle | 1.0000 | top bench workload, 0067b72 |
-| query rate | 1.0 a cycle | 1.0000 | top bench workload, 0067b72 |
-| pacing answer latency | at most 9 cycles | 7 | top bench workload, 0067b72 |
+| event rate | 1.0 a cycle | 1.0000 | top bench workload, 8c47512 |
+| query rate | 1.0 a cycle | 1.0000 | top bench workload, 8c47512 |
+| pacing answer latency | at most 9 cycles | 7 | top bench workload, 8c47512 |
 | rate loop | at most 18 cycles | 16 | bank bench workload, d6dc9e6 |
 | bank setup slack, SS, extracted | at least 0 | +23.3 ps | bank-signoff-3, d6dc9e6 |
 | bank hold slack, FF, extracted | at least 0 | +6.8 ps | bank-signoff-3, d6dc9e6 |
-| top setup slack, SS, extracted | at least 0 | +18.8 ps | top-signoff-1 (third run), 0067b72 |
-| top hold slack, FF, extracted | at least 0 | +7.5 ps | top-signoff-1 (third run), 0067b72 |
-| bank static drop | 0.5% of the supply | 0.42% | bank-signoff-3 |
-| top static drop | 2.5% of the supply | 2.08%, banks by their Liberty views | top-signoff-1 |
-| bank means against the top's | within 15 ps | -5.1 to +10.1 ps at SS | top-signoff-1 |
-| port registers against their level's mean | within 42 ps | bank 3.6 ps, top -3.9 to +9.4 ps | bank-signoff-3, top-signoff-1 |
+| top setup slack, SS, extracted | at least 0 | +15.0 ps | top-signoff-3, 8c47512 |
+| top hold slack, FF, extracted | at least 0 | +5.8 ps | top-signoff-3, 8c47512 |
+| flat timing across both levels | setup and hold met | +18.0 ps at SS, +6.2 ps at FF, both modes | top-flat-3, 8c47512 |
+| static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.39% (2.81% added) | bank-signoff-3, top-signoff-3 |
+| power at the workload | | bank 42.1 mW, engine 196.3 mW | bank-signoff-3, top-signoff-3 |
+| bank means against the top's | within 15 ps | -8.0 to -6.6 ps at SS, -9.6 to -6.3 ps at FF | own checks (make own-checks), 8c47512 |
+| port registers against their level's mean | within 42 ps | bank 3.6 ps, top 17.9 ps | bank-signoff-3, top-signoff-3 |
 | SLVT share | at most 35% | bank 9.7%, top 8.3% | bank-route-1, checks-placed-1 |
 | bank outline | 1:2, 54% at RTL freeze | 57.888 x 113.940 um die, 54.2% at floorplan, 60.4% routed | bank-signoff-3 |
-| top outline | about 2.4:1, channels at most 12 um | 335.664 x 139.860 um, channels 10.8 um | top-signoff-1 |
+| top outline | about 2.4:1, channels at most 12 um | 335.664 x 139.860 um, channels 10.8 um, 65.3% | top-signoff-3 |
 | bank cells | 21,000 estimated | 12,051 synthesized, 14,023 placed | bank-size-1, bank-signoff-3 |
-| top cells of its own | 15,000 estimated | 11,723 synthesized, 17,450 placed | top-signoff-1 |
+| top cells of its own | 15,000 estimated | 11,504 synthesized, 16,969 placed | top-signoff-3 |
 | coverage, lines and branches | 90% | bank 99.3% and 99.2%, top 99.2% and 98.7% | landing checks, 0067b72 |
 | mutants caught | 85% and 70% | bank 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | mutants-1 |
 
 Paths through the memories and the memories' power rest on typical-only views
-and stated figures, so those figures are estimates.
+and stated figures, so those figures are estimates. The flow's extraction is
+one set of RC rules for every corner, as the kit gives.
 
 Open:
 
-- the top's last DRC marker (rule V0.M1.AUX.3 in one cell of the west column)
-  and its `--record` run, and a top rebuilt and signed off on the signed-off
-  bank (`signoff/pending`);
-- the top's drop counting the banks' own power, estimated at 2.6 to 2.8%
-  against 2.5%, which likely needs a denser bump map;
-- flat timing across both levels on the routed layouts, and the single
-  rebudget from it; the placed flat run met every bank port group
-  (`runs/top-flat-1.rst`);
-- RTL freeze;
+- the single rebudget from the flat timing, and closure again on the changed
+  budgets (the flat run met every bank port group at every instance,
+  `doc/budgets.rst`);
 - three bank mutants in the scrubber's write path, which act only after
   2^29 idle cycles, and two top mutants that change no output
-  (`runs/mutants-1.rst`).
+  (`runs/mutants-1.rst`);
+- 859 hold buffers behind the top's input ports, which the zero minimum input
+  delay against a 350 ps tree calls for.
 
 ## Building
 
