@@ -57,7 +57,14 @@ Open:
   2^29 idle cycles, and two top mutants that change no output
   (`runs/mutants-1.rst`);
 - 859 hold buffers behind the top's input ports, which the zero minimum input
-  delay against a 350 ps tree calls for.
+  delay against a 350 ps tree calls for;
+- the bank's hand-off views are not held to the layout by a `[[rebuilt]]`
+  entry yet, and the DRC deck checks 36 of the bank's 72 and 96 of the top's
+  476 windows, so both levels are signed off on that draw;
+- the signed-off runs were made in an incremental build of those commits; the
+  last `make signoff` from a clean checkout (at 0067b72) ended with the top
+  open on one DRC marker and flat timing failing on its own script, both fixed
+  since.
 
 ## Building
 
