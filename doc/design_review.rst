@@ -174,7 +174,7 @@ column states, and no requirement was eased.
        (configuration 725 ps against 470, query 434 against 250, events 309
        against 140, scan 204 against 140).
      - moderate
-     - Open. The budgets are to be set once from flat timing, and the top's
-       registers moved or duplicated toward the banks where the arrival
-       cannot fit.
-     - runs/top-budgets-1.rst
+     - A configuration copy register beside each bank. The routed flat run
+       meets every port group at every instance, and the single rebudget
+       from it is still to come.
+     - runs/top-budgets-1.rst, runs/top-flat-2.rst
