@@ -19,7 +19,9 @@ integration in `doc/integration.rst`. Port budgets and their record are in
 Both levels are routed to GDS from the frozen RTL (commit e96226c). The bank
 partition is signed off (`SIGNOFF PASS`, run bank-signoff-3 at d6dc9e6, and
 again in the clean rebuild of top-signoff-2). The top is signed off as well (`SIGNOFF PASS`, run top-signoff-3 at
-8c47512), on the signed-off bank.
+8c47512), on the signed-off bank. `make signoff` from a clean checkout at
+4275174 rebuilt both levels to GDS, gave SIGNOFF PASS at each with the same
+figures, and passed every own check (14 passed, 0 failed).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -60,11 +62,7 @@ Open:
   delay against a 350 ps tree calls for;
 - the bank's hand-off views are not held to the layout by a `[[rebuilt]]`
   entry yet, and the DRC deck checks 36 of the bank's 72 and 96 of the top's
-  476 windows, so both levels are signed off on that draw;
-- the signed-off runs were made in an incremental build of those commits; the
-  last `make signoff` from a clean checkout (at 0067b72) ended with the top
-  open on one DRC marker and flat timing failing on its own script, both fixed
-  since.
+  476 windows, so both levels are signed off on that draw.
 
 ## Building
 
