@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 readers who had no part in it, and each fault was shown with a failing case.
 Findings R1 to R13 come from that review and S1 to S3 from a second review of
 the changed plan. D1 to D3 were found during the design and its first runs. The plan and the specification were changed as the fix
-column states, and no requirement was eased.
+column states, and no requirement was eased. E1 to E6 come from a review of ECO 1, the
+scrubber's read cadence, against the specification by a reader with no part
+in the change, before the RTL patch was written into ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,58 @@ column states, and no requirement was eased.
        repair is held to them at every bank pin.
      - run records Bank input arrivals against the first budgets, Single
        rebudget
+   * - E1
+     - At the scrubber test's widths (13, 6, 5) a cadence of 2^(5 + 1)
+       makes a walk of 8,192 cycles, the whole wrap. An address is read at
+       the same count in every wrap, so a flow drained just before its read
+       is never seen saturated and is refused after three wraps.
+     - serious
+     - The cadence exponent is ``SCRUB_LIMIT_BITS`` + 1, but at most
+       ``TIME_BITS`` - ``INDEX_BITS``, so a walk takes at most half the
+       count's range. Full width is unchanged at 2^17.
+     - scrubber test at reduced widths on the patched RTL
+       (``make eco-scrubber``)
+   * - E2
+     - The first draft bounded N from below by the slot wait, which no power
+       of two meets at the test's widths, while the walk compare catches late
+       reads up anyway. What matters is the gap between two reads of one
+       address.
+     - moderate
+     - The specification states the gap, 128 N + W, against the window from
+       saturation to the wrap, and the test's widths as a case with N below
+       W.
+     - scrubber test's cadence check, which allows a lag of three reads
+   * - E3
+     - At 512 flows a bank's walk pointer has 8 bits, and at the test's
+       widths the cadence field ran past the top of the count.
+     - minor
+     - The cap on the exponent in E1 keeps the field inside the count at
+       every size, and the text gives the field by the parameters.
+     - scrubber test at 512 flows (run in review)
+   * - E4
+     - The cadence cannot be seen at any port. A scrubber that reads in every
+       slot, as release 1.0 did, passes every bench run.
+     - minor
+     - The scrubber test counts each array's reads against the cadence
+       through the hierarchy and fails on more reads than are due or a lag
+       of more than three.
+     - scrubber test, cadence check; ``make eco-scrubber-fails`` runs it on
+       the release 1.0 scrubber, which it must fail
+   * - E5
+     - Figures of the first draft: the upper bound on N, the cycle in which
+       a read falls due, and a patch comment that held only at full width.
+     - minor
+     - Bound corrected to N = 7 x 2^22 - 513, first reads given from
+       ``bank_ready``, comment reworded to the catch-up.
+     - none needed, text only
+   * - E6
+     - A flow idle for 2^29 cycles or more gets the full credit of the cap in
+       force at its scrub. After a change of ``burst_cap`` its first answer
+       follows the old or the new cap depending on when the scrub came,
+       which the cadence moves by up to 2^24 cycles.
+     - minor
+     - The interface description states that the answer rule holds with the
+       configuration unchanged, and what a cap change does to such a flow.
+       Release 1.0 behaved the same, only with earlier scrubs.
+     - none; it needs 2^29 idle cycles at full width, and was worked by
+       reasoning

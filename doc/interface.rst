@@ -379,6 +379,13 @@ flow's credit to ``burst_cap << 13``, so with the configuration unchanged the
 first query of a flow starts from a full credit. A query whose length
 exceeds ``burst_cap`` is not granted.
 
+The rule holds with the configuration unchanged since the flow's previous
+query. The scrubber writes a full credit at the burst cap in force into the
+word of a flow that has been idle for 2^29 cycles or more, and the flow's
+next query then counts its elapsed cycles from that write. So after a change
+of ``burst_cap``, the first answer to such a flow follows the old cap if the
+scrub came before the change, and the new cap otherwise.
+
 Bank event and pacing ports
 ---------------------------
 
@@ -567,7 +574,7 @@ or input buffer moves this edge later by as many cycles.
 Scrubber against a query of its flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scrubber changes no answer. It uses only the pacing array that the query
+With the configuration unchanged, the scrubber changes no answer. It uses only the pacing array that the query
 entering P2 does not use, and cannot meet a query of the same flow at P2.
 It is cancelled when a query of its flow is in P3 to P6 or was written at
 the edge of its read, and otherwise writes only when the flow's elapsed

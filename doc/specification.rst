@@ -419,17 +419,17 @@ the rate that the refill used in ``pa_rate``.
 Scrubber
 ~~~~~~~~
 
-The refill time wraps after 3.61 s. A scrubber visits every flow much more
-often than that, so that an idle flow never sees a wrapped elapsed count. In
-each cycle it may use the pacing array that the query entering P2 does not
-use, or either array when no query enters. It keeps one
-walk pointer for each array and runs down the pipeline beside the query:
+The refill time wraps after 2^32 cycles (3.61 s). The scrubber visits every
+flow far more often than that, so that an idle flow never sees a wrapped
+elapsed count. It keeps one walk pointer for each array, and a read of the
+scrubber runs down the pipeline beside the queries:
 
 * it reads the flow's pacing word at P2,
 * it is cancelled if the flow matches any query in P3 to P6 or the one
   written at that edge, whose write would otherwise be overwritten,
-* if the elapsed count has reached its saturation value (2^29 - 1), it writes credit
-  ``cap << 13`` and refill time ``now`` from P6, otherwise it writes nothing.
+* if the elapsed count has reached its saturation value (2^29 - 1), it writes
+  credit ``cap << 13`` and refill time ``now`` from P6, otherwise it writes
+  nothing.
 
 Its writes use the other array's write port at the same stage as the
 queries, so they stay in order with the queries of the same flow behind it. A
@@ -437,15 +437,82 @@ query that reads the old word before a scrub's write lands computes the same
 full credit, because its elapsed count has saturated too, and its own write
 lands after the scrub's.
 
-The scrubber starts at the edge after ``bank_ready`` rises. A cycle with no
-query entering P2 goes to an array that has had no slot for 2^16 cycles, and
-otherwise to the arrays in turn, array 0 first. The turn advances on every
-such cycle. If every query of a bank goes to one array, that array gets no
-scrub slot. ``scrub_hold`` rises at the edge 2^16 + 1 edges after the array's
-last slot and falls at the edge after the slot that ends the starvation. The top then holds ``pq_ready`` low, which frees a cycle.
-Each array is walked in at most 128 x 2^16 cycles (7 ms), far within the
-wrap. The counter widths are parameters, so the scrubber can be tested at
-reduced widths.
+Slots and starvation
+^^^^^^^^^^^^^^^^^^^^
+
+From the edge after ``bank_ready`` rises, every cycle gives the scrubber a
+slot on one array. A cycle whose query enters P2 gives the slot to the array
+that the query does not use. A cycle with no query entering P2 gives it to an
+array that has had no slot for 2^16 cycles, and otherwise to the arrays in
+turn, array 0 first. The turn advances on every such cycle.
+
+If every query of a bank goes to one array, that array gets no slot.
+``scrub_hold`` rises at the edge 2^16 + 1 edges after the array's last slot
+and falls at the edge after the slot that ends the starvation. The top then
+holds ``pq_ready`` low, which frees a cycle at the bank within a few cycles
+(see `Top pacing path`_), so no array goes more than 2^16 + 32 cycles without
+a slot.
+
+Read cadence
+^^^^^^^^^^^^
+
+The scrubber reads only in a slot whose array owes a read. An array owes a
+read while its walk pointer differs from the field ``now[C + INDEX_BITS - 2 :
+C]`` of the count in the slot's cycle (bits 23:17 at 256 flows). A read
+therefore falls due at every multiple of N = 2^C cycles of the count and is
+taken in the array's next slot, at the walk pointer's address, which then
+advances. A read taken late is caught up in the array's following slots.
+``C`` is ``SCRUB_LIMIT_BITS`` + 1, but at most ``TIME_BITS`` -
+``INDEX_BITS``, so that a walk never takes more than half the count's range.
+At full width C = 17.
+
+Two reads of one address are 128 reads of its array apart, and they must
+never be further apart than the window from saturation to the wrap. With W
+the longest wait of an array for a slot, and N at least W, that gap is at
+most 128 N + W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+   * - longest wait for a slot, W, by the starvation rule
+     - 2^16 + 32
+   * - cadence, N
+     - 2^17
+   * - longest gap between two reads of one address, 128 N + W
+     - 2^24 + 2^16 + 32 (14.2 ms)
+   * - window from saturation to the wrap, 2^32 - 2^29
+     - 7 x 2^29 (3.16 s)
+
+N = 2^17 is the smallest power of two above W, so a read owed is taken before
+the next one falls due, and each array is read exactly once in each interval
+of N cycles. The gap is over 200 times within the window, and would reach it
+only at N = 7 x 2^22 - 513. A flow idle since its word was written has
+saturated after 2^29 - 1 cycles and is read by the scrubber within the next
+2^24 + 2^16 + 32, long before its count wraps. A larger N saves no power worth
+having, since two reads in 2^17 cycles already leave the pacing arrays' read
+clocks to the queries. The first reads fall due N cycles after ``bank_ready``
+rises.
+
+A core reset clears the walk pointers, ``now`` and the starvation counters
+together, and the initializer writes every pacing word with refill time 0, so
+a walk cut short by a reset starts again at address 0 on fresh words.
+
+With the configuration unchanged, the ports see no change from the cadence.
+The slots, and with them ``scrub_hold`` and ``pq_ready``, follow the rules
+above as before, and a scrub write only replaces a saturated word by the full
+credit that any query would compute from it. After a change of
+``burst_cap``, the first answer to a flow that has been idle for 2^29 cycles
+or more depends on whether its scrub came before the change (see the
+interface description). Release 1.0 read in every slot. The cadence came with
+ECO 1.
+
+The counter widths are parameters, so the scrubber can be tested at reduced
+widths. At the widths of the scrubber test (``TIME_BITS`` 13,
+``SATURATION_BITS`` 6, ``SCRUB_LIMIT_BITS`` 5), C is 5 and N = 32 lies below
+W, so owed reads queue and are caught up in the following slots. A walk then
+takes at most 128 W + N cycles, within the reduced window of 2^13 - 2^6.
 
 Top event path
 --------------
