@@ -254,11 +254,12 @@ scan-sim-fails: $(CHECK_VIEWS_$(CHECK_STAGE))
 # each level's RTL and netlist from an all-X start: no control output unknown once the reset has acted
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_ARGS ?=
+DESIGN_SUFFIX ?=
 reset-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
 	$(call require,$(LEVEL_NETLISTS_rce_top),reset sim)
 	mkdir -p $(RESET_DIR)
 	@failed=0; for level in $(CHECK_LEVELS); do \
-	  files=$$(python3 scripts/bench_runs.py $$level files | tr ' ' '\n' | grep '^rtl/' | tr '\n' ' '); \
+	  files=$$(python3 scripts/bench_runs.py $${level}$(DESIGN_SUFFIX) files | tr ' ' '\n' | grep -E '(^|/)rtl/' | tr '\n' ' '); \
 	  netlists="$(NETLIST_rce_top) $(NETLIST_rce_bank)"; \
 	  [ $$level = rce_bank ] && netlists="$(NETLIST_rce_bank)"; \
 	  echo "== $$level RTL"; \
@@ -392,9 +393,15 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
 handoff:
-	$(MAKE) --no-print-directory gds LEVEL=rce_bank
-	$(MAKE) --no-print-directory bank-abstract
-	$(MAKE) --no-print-directory gds LEVEL=rce_top
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+
+# The views come from the layouts of release 1.1, which is release 1.0 with ECO 1. The top's layout is the
+# release's, merged with the ECO bank's GDS.
+HANDOFF_SOURCE_rce_bank := make eco-bank (eco/bank.tcl)
+HANDOFF_SOURCE_rce_top := make gds LEVEL=rce_top (flow/top/finish.tcl)
+.PHONY: handoff-views
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory flat-timing CHECK_STAGE=final FLAT_DIR=$(HANDOFF_DIR)/flat
@@ -406,10 +413,10 @@ handoff:
 	for view in rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib; do $(call handoff_copy,$(BANK_VIEWS)/$$view,$$view) || exit 1; done
 	$(call handoff_copy,doc/budgets.rst,budgets.rst)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
-	  $(call handoff_view,rce_bank.gds,make gds LEVEL=rce_bank (scripts/gds_merge.py),$(BUILD)/rce_bank/final.def) \
-	  $(call handoff_view,rce_top.gds,make gds LEVEL=rce_top (scripts/gds_merge.py),$(BUILD)/rce_top/final.def $(BUILD)/rce_bank/final.gds) \
-	  $(foreach level,rce_bank rce_top,$(foreach file,v spef,$(call handoff_view,$(level).$(file),make finish LEVEL=$(level) ($(or $(FINISH_TCL_$(level)),flow/finish.tcl)),$(BUILD)/$(level)/final.$(file)))) \
-	  $(foreach view,rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib,$(call handoff_view,$(view),make bank-abstract (flow/top/abstract.tcl),$(BANK_VIEWS)/$(view))) \
+	  $(call handoff_view,rce_bank.gds,make eco-bank (scripts/gds_merge.py),$(BUILD)/rce_bank/final.def) \
+	  $(call handoff_view,rce_top.gds,make eco-top (scripts/gds_merge.py),$(BUILD)/rce_top/final.def $(BUILD)/rce_bank/final.gds) \
+	  $(foreach level,rce_bank rce_top,$(foreach file,v spef,$(call handoff_view,$(level).$(file),$(HANDOFF_SOURCE_$(level)),$(BUILD)/$(level)/final.$(file)))) \
+	  $(foreach view,rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib,$(call handoff_view,$(view),make eco-views (flow/top/abstract.tcl),$(BANK_VIEWS)/$(view))) \
 	  $(foreach level,rce_bank rce_top,$(foreach mode,func shift,$(call handoff_view,$(level).$(mode).sdc,make standalone-sdc LEVEL=$(level) (scripts/clock_reference.tcl and scripts/handoff_sdc.py),constraints/$(level).$(mode).sdc $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef))) \
 	  $(call handoff_view,flat/*,make flat-timing CHECK_STAGE=final (scripts/flat_timing.tcl and scripts/flat_table.py),$(BUILD)/rce_top/final.v $(BUILD)/rce_top/final.spef $(BUILD)/rce_bank/final.v $(BUILD)/rce_bank/final.spef constraints/rce_top.func.sdc constraints/rce_top.shift.sdc) \
 	  $(call handoff_view,budgets.rst,committed document,doc/budgets.rst)
@@ -457,3 +464,5 @@ compare-sdc:
 	  done; \
 	  echo "$$mode $$corner: $$(tr '\n' ' ' < $(COMPARE_DIR)/$(LEVEL).$$mode.$$corner.committed.txt)| $$(tr '\n' ' ' < $(COMPARE_DIR)/$(LEVEL).$$mode.$$corner.handoff.txt)"; \
 	done; done
+
+include eco/eco.mk

@@ -92,7 +92,10 @@ def main():
     if missing:
         sys.exit(f"gds_merge: {len(missing)} cells have no layout")
 
-    layout.write(arguments.output)
+    # no time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
     print(f"gds_merge: wrote {arguments.output} with {len(list(top.each_inst()))} instances")
 
 
