@@ -12,6 +12,19 @@ rce_bank,setup_slack_ns,0.025341
 rce_bank,synth_cells,12116
 rce_bank,timed_endpoints,12898
 rce_bank,wire_length_um,64535.9
+rce_bank_eco,bench_rate_loop_cycles,16
+rce_bank_eco,cell_area_um2,2093.62
+rce_bank_eco,core_area_um2,6229.28
+rce_bank_eco,die_area_um2,6595.76
+rce_bank_eco,excepted_endpoints,0
+rce_bank_eco,exceptions,2
+rce_bank_eco,hold_slack_ns,0.006695
+rce_bank_eco,period_ns,0.84
+rce_bank_eco,power_mw,38.5614
+rce_bank_eco,setup_slack_ns,0.024186
+rce_bank_eco,synth_cells,12136
+rce_bank_eco,timed_endpoints,12898
+rce_bank_eco,wire_length_um,65518.7
 rce_top,bench_event_rate,1
 rce_top,bench_pacing_latency_cycles,7
 rce_top,bench_query_rate,1
@@ -28,3 +41,19 @@ rce_top,setup_slack_ns,0.016281
 rce_top,synth_cells,11504
 rce_top,timed_endpoints,14690
 rce_top,wire_length_um,176890
+rce_top_eco,bench_event_rate,1
+rce_top_eco,bench_pacing_latency_cycles,7
+rce_top_eco,bench_query_rate,1
+rce_top_eco,cell_area_um2,2453.76
+rce_top_eco,core_area_um2,46946
+rce_top_eco,die_area_um2,46946
+rce_top_eco,excepted_endpoints,336
+rce_top_eco,exceptions,16
+rce_top_eco,hold_slack_ns,0.006879
+rce_top_eco,max_delays_ns,15.84
+rce_top_eco,period_ns,0.84
+rce_top_eco,power_mw,27.3913
+rce_top_eco,setup_slack_ns,0.016898
+rce_top_eco,synth_cells,11705
+rce_top_eco,timed_endpoints,14686
+rce_top_eco,wire_length_um,175270
