@@ -30,6 +30,13 @@ step "floorplan check fails on a flipped macro" make --no-print-directory check-
 step "rce_bank placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank
 step "rce_bank early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank
 step "rce_bank abstract from the placement" make --no-print-directory bank-abstract BANK_SOURCE=build/rce_bank/place.odb
+step "ECO 1 sources, patches applied" make --no-print-directory eco-source
+for level in rce_bank rce_top; do
+  step "$level ECO 1 function" signoff run signoff/${level}_eco.toml --only lock,design,bench --out build/signoff/${level}_eco.function -j 4
+done
+step "ECO 1 scrubber at reduced widths" make --no-print-directory eco-scrubber
+step "ECO 1 cadence check fails on the release scrubber" make --no-print-directory eco-scrubber-fails
+step "ECO 1 patch from the synthesized netlists" make --no-print-directory eco-patch
 step "rce_top synthesis" make --no-print-directory synth LEVEL=rce_top
 step "rce_top early sign-off" make --no-print-directory signoff-early LEVEL=rce_top EARLY_INPUT=build/rce_top/synth.v
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# both levels from a clean checkout to GDS, the sign-off command at each, then the own checks on the final layouts
+# both levels from a clean checkout to GDS and ECO 1 on them, the sign-off command at each of the four, then the own
+# checks on the ECO layouts
 # SIGNOFF_ARGS=--release applies the release bars
 cd "$(dirname "$0")/.."
 passed=0
@@ -32,17 +33,28 @@ step "rce_bank views" make --no-print-directory bank-abstract
 step "rce_bank sign-off" verdict rce_bank
 step "rce_top to GDS" make --no-print-directory gds LEVEL=rce_top
 step "rce_top sign-off" verdict rce_top
+
+# ECO 1 on the release layouts, its sign-off at both levels, and the own checks on its layouts
+eco=build/eco1
+step "ECO 1 bank" make --no-print-directory eco-bank
+step "ECO 1 bank views" make --no-print-directory eco-views
+step "ECO 1 bank sign-off" verdict rce_bank_eco
+step "ECO 1 top GDS" make --no-print-directory eco-top
+step "ECO 1 top sign-off" verdict rce_top_eco
+step "ECO 1 netlist equivalent to the patched RTL" make --no-print-directory eco-equivalence
+step "ECO 1 scrubber at reduced widths" make --no-print-directory eco-scrubber
+step "ECO 1 cadence check fails on the release scrubber" make --no-print-directory eco-scrubber-fails
 for level in rce_bank rce_top; do
-  step "$level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final
+  step "$level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final BUILD=$eco
 done
-step "scan shift fails on a cut enable" make --no-print-directory scan-sim-fails CHECK_STAGE=final
-step "reset from X" make --no-print-directory reset-sim CHECK_STAGE=final
-step "reset from X fails without reset" make --no-print-directory reset-sim-fails CHECK_STAGE=final
-step "flat timing" make --no-print-directory flat-timing CHECK_STAGE=final
-step "flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails
-step "own targets" make --no-print-directory own-checks CHECK_STAGE=final
+step "scan shift fails on a cut enable" make --no-print-directory scan-sim-fails CHECK_STAGE=final BUILD=$eco
+step "reset from X" make --no-print-directory reset-sim CHECK_STAGE=final BUILD=$eco DESIGN_SUFFIX=_eco
+step "reset from X fails without reset" make --no-print-directory reset-sim-fails CHECK_STAGE=final BUILD=$eco DESIGN_SUFFIX=_eco
+step "flat timing" make --no-print-directory flat-timing CHECK_STAGE=final BUILD=$eco
+step "flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails BUILD=$eco
+step "own targets" make --no-print-directory own-checks CHECK_STAGE=final BUILD=$eco
 step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
-step "power and drop by rail" make --no-print-directory power-record
+step "power and drop by rail" make --no-print-directory eco-power-record
 step "hand-off views" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do
