@@ -22,8 +22,8 @@ top-route-6,rce_top,detailed route with fill and GDS,29.4,0.0,7.5,0,0,2514.5,set
 bank-signoff-3,rce_bank,sign-off PASS,23.3,0.0,6.8,0,0,2141.4,commit d6dc9e6; 0.42% drop; 42.1 mW
 top-signoff-1,rce_top,full sign-off,28.4,,7.4,0,,2514.5,FAIL structure drc lvs record and OPEN levels: mirrored banks misplaced in the GDS broke 52 deck rules; scan_out 16 to 19 kept their tie buffers; 22 reserved fb_data bits unlisted
 top-route-7,rce_top,detailed route with fill and GDS,22.9,0.0,7.6,0,0,2525.2,tie buffers of the scan outputs removed by the stitch; bank abstract by full path so the merge places the mirrored banks
-top-signoff-2,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc lvs record and OPEN levels: 820 bank n-wells counted untied while the top placed RVT taps; 1 V0.M1.AUX.3 marker; drop 2.08% without the banks' own power
-top-signoff-3,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc record and OPEN levels: top taps in the bank's LVT master; 1 V0.M1.AUX.3 marker at 27.26 61.16; drop 2.08%; 27 checks passed
+top-taps-1,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc lvs record and OPEN levels: 820 bank n-wells counted untied while the top placed RVT taps; 1 V0.M1.AUX.3 marker; drop 2.08% without the banks' own power
+top-taps-2,rce_top,full sign-off,18.8,,7.5,0,1,2525.2,FAIL drc record and OPEN levels: top taps in the bank's LVT master; 1 V0.M1.AUX.3 marker at 27.26 61.16; drop 2.08%; 27 checks passed
 top-flat-2,rce_top,flat timing of both routed levels,17.0,0.0,6.3,,,,clean rebuild at 0067b72; every bank port group met at every instance
 top-signoff-2,rce_top,sign-off OPEN (drc),16.3,0.0,5.8,0,1,2489.9,clean rebuild at 0067b72; levels passed; 2.39% drop with bank power
 top-signoff-3,rce_top,sign-off PASS,15.0,0.0,5.8,0,0,2489.9,commit 8c47512; M2 lowest routing layer; 2.39% drop with bank power
