@@ -8,10 +8,14 @@ class table and four bank queues. Signals are routed on M2 to M7, and the
 power mesh uses M8 and M9. The ports, registers and transfers are specified
 in the :doc:`interface`.
 
-Figures of the layout, clocks, scan chains and drop are those of the layouts
-that signed off on the single rebudget (run records Bank signed off on the
-single rebudget, Top signed off on the single rebudget), unless another run is
-named.
+The block is handed over as release 1.1, which is release 1.0 with ECO 1.
+The ECO changes logic inside the bank only. The bank keeps its outline, pins,
+pin order, clock tree and the places of all its other cells, and the top's
+layout is unchanged, so the figures of the layout, clocks and scan chains
+below hold for both releases. They are those of the layouts that signed off
+on the single rebudget (run records Bank signed off on the single rebudget,
+Top signed off on the single rebudget), unless another run is named. Power
+and drop are given for each release.
 
 Pins of rce_top
 ---------------
@@ -610,19 +614,37 @@ bank at the power of the bank's own workload run.
      - VSS
    * - ``rce_bank``
      - 0.5%
-     - 0.421% (2.95 mV)
      - 0.420% (2.94 mV)
+     - 0.418% (2.93 mV)
    * - ``rce_top``
      - 2.5%
-     - 2.373% (16.6 mV)
-     - 2.271% (15.9 mV)
+     - 2.213% (15.5 mV)
+     - 2.094% (14.7 mV)
    * - sum
      - 3%
-     - 2.79%
-     - 2.69%
+     - 2.63%
+     - 2.51%
 
-The power at the workload was 41.8 mW for each bank and 194.7 mW for the
-whole engine at TT.
+Power at the workload, at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - each bank
+     - whole engine
+   * - 1.1 (release 1.0 with ECO 1)
+     - 38.6 mW
+     - 181.6 mW
+   * - 1.0
+     - 41.8 mW
+     - 194.7 mW
+
+The drops and the power of release 1.1 come from the sign-off runs of the ECO
+bank and of the top on it (run record ECO 1, scrubber read cadence). ECO 1
+has the scrubber read each pacing array once in 2^17 cycles in place of
+every free cycle, which saves 1.6 mW in each pacing array. The drops of
+release 1.0 were 0.42% and 2.37% on VDD.
 
 Memories
 --------

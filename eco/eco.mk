@@ -85,18 +85,21 @@ eco-bank:
 eco-views:
 	$(MAKE) --no-print-directory bank-abstract BANK_SOURCE=$(ECO_BANK)/final.odb BANK_VIEWS=$(ECO_BANK)/views
 
-# The top's layout is the release's. Its GDS is merged again with the ECO bank's, and the rest of its
-# files are links, so that the own checks find both levels under ECO_BUILD.
-# The final DEF is a copy, which the top's [frozen] table compares with the release's.
-ECO_TOP_LINKS := final.odb final.v final.spef floorplan.def place.def synth.v
+# The top's layout is the release's, read on the ECO bank's abstract and written as the ECO top's
+# database, and its GDS is merged with the ECO bank's. The rest of its files are links, so that the own
+# checks find both levels under ECO_BUILD.
+ECO_TOP_LINKS := final.v final.spef floorplan.def place.def synth.v
+ECO_TOP_LEFS := $(foreach macro,$(MACROS_rce_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_BANK))/views/rce_bank.lef
 eco-top:
 	$(MAKE) --no-print-directory gds LEVEL=rce_top
 	mkdir -p $(ECO_TOP)
 	for file in $(ECO_TOP_LINKS); do ln -sfn $(abspath $(BUILD))/rce_top/$$file $(ECO_TOP)/$$file; done
-	cmp -s $(BUILD)/rce_top/final.def $(ECO_TOP)/final.def || cp --remove-destination $(BUILD)/rce_top/final.def $(ECO_TOP)/final.def
 	ln -sfn $(abspath $(BUILD))/rce_bank/floorplan.def $(ECO_BANK)/floorplan.def
+	rm -f $(ECO_TOP)/final.odb $(ECO_TOP)/final.def
+	RELEASE_DEF=$(BUILD)/rce_top/final.def LEVEL_DIR=$(ECO_TOP) MACRO_LEFS="$(ECO_TOP_LEFS)" \
+	  $(call check_layout,$(ECO_TOP)/top.log,eco/top.tcl) > /dev/null || (tail -20 $(ECO_TOP)/top.log; exit 1)
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_TOP)/final.def --top rce_top \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_rce_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_BANK))/views/rce_bank.lef \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_TOP_LEFS) \
 	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO_BANK)/final.gds \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(ECO_TOP)/final.gds > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
 	tail -1 $(ECO_TOP)/gds.log

@@ -52,7 +52,7 @@ rce_top_eco,exceptions,16
 rce_top_eco,hold_slack_ns,0.006879
 rce_top_eco,max_delays_ns,15.84
 rce_top_eco,period_ns,0.84
-rce_top_eco,power_mw,27.3913
+rce_top_eco,power_mw,181.637
 rce_top_eco,setup_slack_ns,0.016898
 rce_top_eco,synth_cells,11705
 rce_top_eco,timed_endpoints,14686
