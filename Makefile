@@ -398,7 +398,7 @@ handoff:
 
 # The views come from the layouts of release 1.1, which is release 1.0 with ECO 1. The top's layout is the
 # release's, merged with the ECO bank's GDS.
-HANDOFF_SOURCE_rce_bank := make eco-bank (eco/bank.tcl)
+HANDOFF_SOURCE_rce_bank := make eco-bank (eco/bank.tcl and flow/finish.tcl)
 HANDOFF_SOURCE_rce_top := make gds LEVEL=rce_top (flow/top/finish.tcl)
 .PHONY: handoff-views
 handoff-views:
