@@ -70,9 +70,41 @@ Mutant 99 leaves ``scrub_read_enable`` as it was, so the cadence check passes
 it, and the answers catch it. Since every mutant failed at the first run, no
 other seed was tried.
 
+The top's sign-off on the ECO bank (``signoff/rce_top_eco.toml``, run
+eco-top-1) drew from the patched RTL of both levels and caught 29 of 30 over
+all modules and 17 of 20 in control logic. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reduced-width test
+   * - 7
+     - the test enable of ``u_rate_state0``'s read clock gate stuck at 1
+     - not run; the array's read clock then runs in every cycle, while its
+       read enable still decides the read
+   * - 91
+     - ``owed[0]`` inverted
+     - caught: ``array 0: 1 scrubber reads after 0 cadence steps``
+       (cadence check)
+   * - 92
+     - the walk pointer advances in every slot, ``owed[read_array]`` stuck
+       at 1
+     - caught: ``array 1: 1 scrubber reads after 0 cadence steps``
+       (cadence check)
+   * - 102
+     - the event pipeline's utilization register of ``u_bank2`` loads in
+       every cycle, its ``issue`` condition stuck at 1
+     - not run; outside the scrubber, and not examined further
+
+Mutants 91 and 92 were edited by hand as ``assign owed[0] = !(walk[0] !=
+due);`` and ``if (1'b1) begin`` in place of ``if (owed[read_array]) begin``,
+and run in the same way.
+
 Not run: the full-width bench on the edited copies, a new sign-off run, and
 ``make eco-scrubber`` itself. The reduced-width test is still outside
-sign-off, so the four remain survivors there. The mutants of the ECO top
-were not looked at. The sources are those of commit 635d8a9, whose ``rtl/``,
+sign-off, so these remain survivors there. Mutants 7 and 102 of the top were
+not run by hand. The sources are those of commit 635d8a9, whose ``rtl/``,
 ``eco/`` patches and ``tests/scrubber/`` match the working tree; Verilator
 5.046.
