@@ -77,7 +77,7 @@ north end.
 | bank cells | 21,000 estimated, 28,000 at most | 12,116 synthesized, 13,472 placed | bank-signoff-4 |
 | top cells of its own | 15,000 estimated | 11,705 synthesized, 16,910 placed | top-signoff-4 |
 | coverage, lines and branches | 90% | bank 99.3% and 99.2%, top 99.2% and 98.7% | bank-signoff-4, top-signoff-4 |
-| mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20 (release 1.0: 28 and 19) | mutants-2, mutants-1 |
+| mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20 (release 1.0: bank 28 and 19, top 29 and 19) | mutants-2, mutants-1 |
 | hold cells behind the top's inputs | | 382 (was 802), of 1,097 in all | top-hold-1, 81f1d4a |
 
 Paths through the memories and the memories' power rest on typical-only views
@@ -88,10 +88,12 @@ bank's layout; flat timing is the project's own check.
 
 Open:
 
-- four mutants of the ECO bank in the scrubber and its read enables, which
-  no full-width bench run can see and the reduced-width scrubber test catches
-  (`runs/mutants-2.rst`), and two top mutants of release 1.0 that change no
-  output (`runs/mutants-1.rst`);
+- four mutants of the ECO bank in the scrubber and its read enables, and two
+  of the cadence in the top's draw, which no full-width bench run can see and
+  the reduced-width scrubber test catches; two more in the top's draw (a
+  clock gate's test enable, and a register of the event pipeline loaded in
+  every cycle) were not run by hand (`runs/mutants-2.rst`); and two top
+  mutants of release 1.0 that change no output (`runs/mutants-1.rst`);
 - the DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
   top's 476 in the sign-off runs; two more draws (`--seed 2` and `--seed 3`)
   passed at both levels, and the windows that no draw took were not run;
