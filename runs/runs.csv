@@ -37,3 +37,4 @@ release-1,both,make signoff --release from a clean checkout,16.9,0.0,6.8,0,0,,co
 drc-seeds-1,both,DRC on two more draws of windows,,,,,0,,layouts of 13a92c7; --seed 2 and --seed 3 passed at rce_bank (36 of 72 windows each) and rce_top (96 of 476 each)
 eco-bank-1,rce_bank,ECO 1 on the routed bank and sign-off PASS,24.2,0.0,6.7,0,0,2093.6,commit 95ee0bd; 19 endpoints; 96 cells added 38 removed 0 moved; 38.6 mW against 41.8
 eco-top-1,rce_top,sign-off on the ECO bank,16.9,0.0,6.9,0,0,2453.8,commit 95ee0bd; FAIL frozen (start equal to the final DEF) and levels (bank GDS written again with a new time stamp); 181.6 mW
+release-2,both,make signoff --release from a clean checkout,16.9,0.0,6.7,0,0,,commit eb15190; release 1.1 = release 1.0 with ECO 1; SIGNOFF PASS with release bars at rce_bank rce_top rce_bank_eco rce_top_eco; 24 steps passed 0 failed; flat 19.2 / 6.8 ps

@@ -18,12 +18,21 @@ integration in `doc/integration.rst`. Port budgets and their record are in
 
 ## Status
 
+Release 1.1 is commit eb15190. From a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` rebuilt release 1.0 at both levels, applied ECO 1,
+and gave `SIGNOFF PASS` with the release bars on all four configurations
+(`rce_bank`, `rce_top`, `rce_bank_eco`, `rce_top_eco`); every own check
+passed (24 steps, 0 failed) and the hand-off views of release 1.1 were
+written, with nothing pending (run release-2, 60 minutes). Later commits add
+records and documents only.
+
 Release 1.1 is release 1.0 with ECO 1, which has the bank's scrubber read
 each pacing array once in 2^17 cycles in place of every free cycle (Scrubber
 in the specification). Its patch and stage are in `eco/`: the RTL of release
 1.0 is patched in a copy, synthesized, and the changed logic is built into
 the routed bank of release 1.0, whose ports, pins, outline, clock tree and
-other cells stay in place (run eco-1). The ECO bank gave `SIGNOFF PASS` with
+other cells stay in place (runs eco-bank-1 and eco-top-1, record
+`runs/eco-1.rst`). The ECO bank gave `SIGNOFF PASS` with
 its `[frozen]` table and a power of 38.6 mW against its goal of 39.0 mW, and
 the unchanged top on it gave 181.6 mW against 184 mW. The ECO bank's netlist
 is proved equal to the patched RTL, every run of the release's benches passes
@@ -55,20 +64,23 @@ The bank of ECO 1, drawn by `make eco-image` with wires and fill hidden,
 shows the patch's 96 cells in green between the two pacing arrays at the
 north end.
 
+Where ECO 1 moved a figure, the table gives that of release 1.1; the other
+figures hold for both releases.
+
 | target | required | measured | run, commit |
 |---|---|---|---|
 | event rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a |
 | query rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a |
 | pacing answer latency | at most 9 cycles | 7 | top-signoff-4, 81f1d4a |
 | rate loop | at most 18 cycles | 16 | bank-signoff-4, 43bfc92 |
-| bank setup slack, SS, extracted | at least 0 | +24.2 ps (release 1.0: +25.3 ps) | eco-1 |
-| bank hold slack, FF, extracted | at least 0 | +6.7 ps | eco-1 |
-| top setup slack, SS, extracted | at least 0 | +16.9 ps | top-signoff-4, 81f1d4a; eco-1 |
-| top hold slack, FF, extracted | at least 0 | +6.9 ps | top-signoff-4, 81f1d4a; eco-1 |
-| flat timing across both levels | setup and hold met at SS and FF | setup +19.2 ps SS, +151.3 ps FF; hold +6.8 ps FF, +26.4 ps SS; both modes | eco-1 (release 1.0: rebudget-1, 237ac9c) |
+| bank setup slack, SS, extracted | at least 0 | +24.2 ps (release 1.0: +25.3 ps) | release-2, eb15190 |
+| bank hold slack, FF, extracted | at least 0 | +6.7 ps | release-2, eb15190 |
+| top setup slack, SS, extracted | at least 0 | +16.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) |
+| top hold slack, FF, extracted | at least 0 | +6.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) |
+| flat timing across both levels | setup and hold met at SS and FF | setup +19.2 ps SS, +151.3 ps FF; hold +6.8 ps FF, +26.4 ps SS; both modes | release-2, eb15190 (release 1.0: rebudget-1, 237ac9c) |
 | bank port budgets | one set, one rebudget, held at all four instances | 0 of 68 delays outside their budget; least margin 6.2 ps | rebudget-1, 237ac9c |
-| static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.21% (2.63% added) | eco-1 |
-| power at the workload | bank at most 39.0 mW, engine at most 184 mW (ECO 1 goals) | bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW) | eco-1 |
+| static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.21% (2.63% added) | release-2, eb15190 |
+| power at the workload | bank at most 39.0 mW, engine at most 184 mW (ECO 1 goals) | bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW) | release-2, eb15190 |
 | bank means against the top's | within 15 ps | -10.4 to -8.1 ps at SS, -13.3 to -6.7 ps at FF | own checks (make own-checks), c9792a7 |
 | port registers against their level's mean | within 42 ps | bank 3.4 ps, top 14.2 ps | bank-signoff-4, top-signoff-4 |
 | SLVT share | at most 35% | bank 10.6%, top 7.2% | own checks (make own-checks), c9792a7 |
