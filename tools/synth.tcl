@@ -22,7 +22,7 @@ foreach block $::env(BLOCKS) {
 read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$::env(SYNTH_OPTIONS)
 
 report_results > $out/synth.results.txt
 report_cell_usage -flat > $out/synth.cells.txt

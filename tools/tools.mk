@@ -3,8 +3,10 @@ PNR ?= laypnr
 EQUIV ?= eqcheck
 SIM ?= poppy
 
-# synthesis
+# synthesis; the 1,250 MHz grade takes the longer search, which its first build asked for (FLOW-044)
 synth_command = $(SYNTH) --run-record $(LEVEL_DIR)/synth.record.json tools/synth.tcl
+SYNTH_OPTIONS__1250 := -effort high
+export SYNTH_OPTIONS := $(SYNTH_OPTIONS_$(GRADE))
 
 # layout, one script a stage, quiet but for the end of a failed log
 pnr_report = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(LEVEL_DIR)/$(1).log $(2)
