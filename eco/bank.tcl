@@ -7,10 +7,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(ECO_START)].spef
 }
 set database [ord::get_db]
-set released_cells {}
-foreach inst [$block getInsts] {
-  dict set released_cells [$inst getName] [[$inst getMaster] getName]
-}
 
 # fill gives way to the new cells and comes back after routing
 remove_fillers
