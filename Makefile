@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL ?= rce_bank
+# speed grade: empty for the releases at 1.19 GHz, _1250 for 1.25 GHz
+GRADE ?=
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -15,6 +17,8 @@ PDN_TCL_rce_bank := flow/pdn.tcl
 
 -include flow/top/top.mk
 include tools/tools.mk
+GRADE_SETTINGS := $(wildcard flow/settings$(GRADE).mk)
+-include $(GRADE_SETTINGS)
 
 MACROS = $(MACROS_$(LEVEL))
 BLOCKS = $(BLOCKS_$(LEVEL))
@@ -28,9 +32,9 @@ STITCH_TCL = $(or $(STITCH_TCL_$(LEVEL)),flow/scan_stitch.tcl)
 CTS_TCL = $(or $(CTS_TCL_$(LEVEL)),flow/cts.tcl)
 ROUTE_TCL = $(or $(ROUTE_TCL_$(LEVEL)),flow/route.tcl)
 FINISH_TCL = $(or $(FINISH_TCL_$(LEVEL)),flow/finish.tcl)
-SDC = constraints/$(LEVEL).func.sdc
-SHIFT_SDC = constraints/$(LEVEL).shift.sdc
-RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(LEVEL).json)
+SDC = constraints/$(LEVEL)$(GRADE).func.sdc
+SHIFT_SDC = constraints/$(LEVEL)$(GRADE).shift.sdc
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "rtl/" in f))' designs/$(LEVEL)$(GRADE).json)
 
 # slow corner libraries, first Vt gives flops and clock buffers
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -48,7 +52,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
 
 # no scan twin for DFFHQx4, scan flops come by swap, flops in the first Vt only
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL $(GRADE_DONT_USE))
 
 export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS FAST_LIBS MACRO_LIBS
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
@@ -65,15 +69,15 @@ place: $(LEVEL_DIR)/place.odb
 
 # a stage is redone when the content of its inputs changes
 $(LEVEL_DIR)/synth.stamp: FORCE
-	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC) $(RTL_FILES) $(SYNTH_LIBS) "=$(DONT_USE)"
+	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC) $(RTL_FILES) $(SYNTH_LIBS) "=$(DONT_USE)" $(if $(SYNTH_OPTIONS),"=$(SYNTH_OPTIONS)")
 $(LEVEL_DIR)/floorplan.stamp: $(LEVEL_DIR)/synth.v FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/synth.v $(FLOORPLAN_TCL) flow/open.tcl $(SDC) "=$(DONT_USE)"
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/synth.v $(FLOORPLAN_TCL) flow/open.tcl $(SDC) "=$(DONT_USE)"
 $(LEVEL_DIR)/pdn.stamp: $(LEVEL_DIR)/floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/floorplan.odb $(PDN_TCL) flow/open.tcl
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/floorplan.odb $(PDN_TCL) flow/open.tcl
 $(LEVEL_DIR)/scan.stamp: $(LEVEL_DIR)/pdn.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/pdn.odb $(SCAN_TCL) flow/open.tcl
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/pdn.odb $(SCAN_TCL) flow/open.tcl
 $(LEVEL_DIR)/place.stamp: $(LEVEL_DIR)/scan.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/scan.odb $(PLACE_TCL) $(REPAIR_HOOK) $(STITCH_TCL) flow/open.tcl $(SDC)
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/scan.odb $(PLACE_TCL) $(REPAIR_HOOK) $(STITCH_TCL) flow/open.tcl $(SDC)
 
 $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.stamp
 	$(synth_command) > $(LEVEL_DIR)/synth.log 2>&1 || (tail -30 $(LEVEL_DIR)/synth.log; exit 1)
@@ -98,11 +102,11 @@ finish: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 
 $(LEVEL_DIR)/cts.stamp: $(LEVEL_DIR)/place.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/place.odb $(CTS_TCL) $(TREE_HOOK) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC) "=$(FAST_LIBS)"
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/place.odb $(CTS_TCL) $(TREE_HOOK) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC) "=$(FAST_LIBS)"
 $(LEVEL_DIR)/route.stamp: $(LEVEL_DIR)/cts.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
 $(LEVEL_DIR)/final.stamp: $(LEVEL_DIR)/route.odb FORCE
-	@python3 scripts/stamp.py $@ $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
 
 $(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.stamp
 	$(call pnr_command,cts,$(CTS_TCL))
@@ -185,9 +189,9 @@ image: $(LEVEL_DIR)/$(IMAGE_STAGE).def
 # every bench run of a level in the four-state simulator
 sim:
 	mkdir -p $(LEVEL_DIR)/sim
-	python3 scripts/bench_runs.py $(LEVEL) runs | while read -r run; do \
+	python3 scripts/bench_runs.py $(LEVEL)$(GRADE) runs | while read -r run; do \
 	  name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
-	  $(call sim_command,$$(python3 scripts/bench_runs.py $(LEVEL) top),$$(python3 scripts/bench_runs.py $(LEVEL) files),$$run) \
+	  $(call sim_command,$$(python3 scripts/bench_runs.py $(LEVEL)$(GRADE) top),$$(python3 scripts/bench_runs.py $(LEVEL)$(GRADE) files),$$run) \
 	    > $(LEVEL_DIR)/sim/$$name.log 2>&1; \
 	  if tail -1 $(LEVEL_DIR)/sim/$$name.log | grep -qx 'BENCH PASS'; then echo "pass: $$run"; else echo "fail: $$run"; exit 1; fi; \
 	done
@@ -293,7 +297,7 @@ flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.txt $(FLAT_DIR)/*.rpt
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_SDC=constraints/rce_top.$$mode.sdc \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_SDC=constraints/rce_top$(GRADE).$$mode.sdc \
 	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) FLAT_UNCERTAINTY="$(FLAT_UNCERTAINTY)" \
 	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
 	  FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FLAT_OUT=$(FLAT_DIR)/$${mode}_$${corner}.txt \
@@ -301,13 +305,13 @@ flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
 	  || { rm -f $(FLAT_DIR)/$${mode}_$${corner}.txt; tail -5 $(FLAT_DIR)/$${mode}_$${corner}.log; exit 1; }; \
 	done; done
 	python3 scripts/flat_table.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	  --budgets constraints/rce_bank.func.sdc constraints/rce_bank.shift.sdc | tee $(FLAT_DIR)/summary.txt
+	  --budgets constraints/rce_bank$(GRADE).func.sdc constraints/rce_bank$(GRADE).shift.sdc | tee $(FLAT_DIR)/summary.txt
 
 # a flat run without one bank instance, or without its hold lines, or against a budget cut short, must fail the table
 flat-timing-fails:
 	mkdir -p $(CASES_DIR)/flat_missing_bank $(CASES_DIR)/flat_missing_hold
-	sed -f tests/cases/short_query_budget.sed constraints/rce_bank.func.sdc > $(CASES_DIR)/short_query_budget.sdc
-	cmp -s constraints/rce_bank.func.sdc $(CASES_DIR)/short_query_budget.sdc && { echo "flat-timing-fails: the edit matched nothing"; exit 1; } || true
+	sed -f tests/cases/short_query_budget.sed constraints/rce_bank$(GRADE).func.sdc > $(CASES_DIR)/short_query_budget.sdc
+	cmp -s constraints/rce_bank$(GRADE).func.sdc $(CASES_DIR)/short_query_budget.sdc && { echo "flat-timing-fails: the edit matched nothing"; exit 1; } || true
 	for run in $(FLAT_DIR)/*_*.txt; do \
 	  grep -v ' u_bank2 ' $$run > $(CASES_DIR)/flat_missing_bank/$$(basename $$run); \
 	  grep -v ' hold ' $$run > $(CASES_DIR)/flat_missing_hold/$$(basename $$run); \
@@ -316,7 +320,7 @@ flat-timing-fails:
 	$(call expect_failure,flat table without u_bank2,python3 scripts/flat_table.py $(CASES_DIR)/flat_missing_bank,flat_missing_bank,no clock mean of u_bank2) \
 	$(call expect_failure,flat table without hold,python3 scripts/flat_table.py $(CASES_DIR)/flat_missing_hold,flat_missing_hold,no design hold line) \
 	$(call expect_failure,flat table against a short query budget,python3 scripts/flat_table.py $(FLAT_DIR) \
-	  --budgets $(CASES_DIR)/short_query_budget.sdc constraints/rce_bank.shift.sdc,short_query_budget,pq_flow at u_bank.: max delay .* outside its budget of 200 ps) \
+	  --budgets $(CASES_DIR)/short_query_budget.sdc constraints/rce_bank$(GRADE).shift.sdc,short_query_budget,pq_flow at u_bank.: max delay .* outside its budget of 200 ps) \
 	exit $$failed
 
 # the targets that sign-off does not measure, on each level's layout
@@ -343,7 +347,7 @@ own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	for mode in func shift; do for corner in SS FF; do \
 	  echo "== clocks in $$mode mode at $$corner"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" \
-	  FLAT_SDC=constraints/rce_top.$$mode.sdc LIMIT_SDCS=constraints/rce_bank.$$mode.sdc \
+	  FLAT_SDC=constraints/rce_top$(GRADE).$$mode.sdc LIMIT_SDCS=constraints/rce_bank$(GRADE).$$mode.sdc \
 	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) FLAT_CLOCKS=propagated \
 	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
 	  $(call check_layout,$(CHECKS_DIR)/own/clocks_$${mode}_$${corner}.log,scripts/check_clocks.tcl) \
@@ -387,19 +391,27 @@ power-record:
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
-# hand-off views of both levels, from their final layouts
+# hand-off views of both levels of each grade, from their final layouts, each grade in a folder of its own
 .DEFAULT_GOAL := handoff
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
+GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
 handoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory handoff-views GRADE=_1250 BUILD=$(GRADE_BUILD) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 
-# The views come from the layouts of release 1.1, which is release 1.0 with ECO 1. The top's layout is the
-# release's, merged with the ECO bank's GDS.
-HANDOFF_SOURCE_rce_bank := make eco-bank (eco/bank.tcl and flow/finish.tcl)
-HANDOFF_SOURCE_rce_top := make gds LEVEL=rce_top (flow/top/finish.tcl)
+# Release 1.1 is release 1.0 with ECO 1: its top's layout is the release's, merged with the ECO bank's GDS.
+# The grade's layouts are its own.
+HANDOFF_WRITERS_ := eco-bank eco-top eco-views
+HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views
+HANDOFF_SCRIPTS_ := eco/bank.tcl and flow/finish.tcl
+HANDOFF_SCRIPTS__1250 := flow/finish.tcl
+handoff_writer = make $(word $(1),$(HANDOFF_WRITERS_$(GRADE)))
+HANDOFF_SOURCE_rce_bank = $(call handoff_writer,1) ($(HANDOFF_SCRIPTS_$(GRADE)))
+HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) (flow/top/finish.tcl)
 .PHONY: handoff-views
 handoff-views:
 	rm -rf $(HANDOFF_DIR)
@@ -413,12 +425,12 @@ handoff-views:
 	for view in rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib; do $(call handoff_copy,$(BANK_VIEWS)/$$view,$$view) || exit 1; done
 	$(call handoff_copy,doc/budgets.rst,budgets.rst)
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
-	  $(call handoff_view,rce_bank.gds,make eco-bank (scripts/gds_merge.py),$(BUILD)/rce_bank/final.def) \
-	  $(call handoff_view,rce_top.gds,make eco-top (scripts/gds_merge.py),$(BUILD)/rce_top/final.def $(BUILD)/rce_bank/final.gds) \
+	  $(call handoff_view,rce_bank.gds,$(call handoff_writer,1) (scripts/gds_merge.py),$(BUILD)/rce_bank/final.def) \
+	  $(call handoff_view,rce_top.gds,$(call handoff_writer,2) (scripts/gds_merge.py),$(BUILD)/rce_top/final.def $(BUILD)/rce_bank/final.gds) \
 	  $(foreach level,rce_bank rce_top,$(foreach file,v spef,$(call handoff_view,$(level).$(file),$(HANDOFF_SOURCE_$(level)),$(BUILD)/$(level)/final.$(file)))) \
-	  $(foreach view,rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib,$(call handoff_view,$(view),make eco-views (flow/top/abstract.tcl),$(BANK_VIEWS)/$(view))) \
-	  $(foreach level,rce_bank rce_top,$(foreach mode,func shift,$(call handoff_view,$(level).$(mode).sdc,make standalone-sdc LEVEL=$(level) (scripts/clock_reference.tcl and scripts/handoff_sdc.py),constraints/$(level).$(mode).sdc $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef))) \
-	  $(call handoff_view,flat/*,make flat-timing CHECK_STAGE=final (scripts/flat_timing.tcl and scripts/flat_table.py),$(BUILD)/rce_top/final.v $(BUILD)/rce_top/final.spef $(BUILD)/rce_bank/final.v $(BUILD)/rce_bank/final.spef constraints/rce_top.func.sdc constraints/rce_top.shift.sdc) \
+	  $(foreach view,rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib,$(call handoff_view,$(view),$(call handoff_writer,3) (flow/top/abstract.tcl),$(BANK_VIEWS)/$(view))) \
+	  $(foreach level,rce_bank rce_top,$(foreach mode,func shift,$(call handoff_view,$(level).$(mode).sdc,make standalone-sdc LEVEL=$(level) (scripts/clock_reference.tcl and scripts/handoff_sdc.py),constraints/$(level)$(GRADE).$(mode).sdc $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef))) \
+	  $(call handoff_view,flat/*,make flat-timing CHECK_STAGE=final (scripts/flat_timing.tcl and scripts/flat_table.py),$(BUILD)/rce_top/final.v $(BUILD)/rce_top/final.spef $(BUILD)/rce_bank/final.v $(BUILD)/rce_bank/final.spef constraints/rce_top$(GRADE).func.sdc constraints/rce_top$(GRADE).shift.sdc) \
 	  $(call handoff_view,budgets.rst,committed document,doc/budgets.rst)
 	ls $(HANDOFF_DIR)
 
@@ -430,7 +442,7 @@ REFERENCE_LIBS_TT = $(TYPICAL_LIBS)
 REFERENCE_LIBS_FF = $(FAST_LIBS)
 define reference_session
 REFERENCE_LIBS="$(REFERENCE_LIBS_$(1))" REFERENCE_DB=$(LEVEL_DIR)/final.odb REFERENCE_SPEF=$(LEVEL_DIR)/final.spef \
-  REFERENCE_SDC=constraints/$(LEVEL).$$mode.sdc REFERENCE_OUT=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt \
+  REFERENCE_SDC=constraints/$(LEVEL)$(GRADE).$$mode.sdc REFERENCE_OUT=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt \
   $(call check_layout,$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).log,scripts/clock_reference.tcl) > /dev/null \
   || { rm -f $(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt; tail -5 $(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).log; exit 1; };
 endef
@@ -440,7 +452,7 @@ standalone-sdc:
 	mkdir -p $(REFERENCE_DIR) $(HANDOFF_DIR)
 	for mode in func shift; do \
 	  $(foreach corner,$(REFERENCE_CORNERS),$(call reference_session,$(corner))) \
-	  python3 scripts/handoff_sdc.py constraints/$(LEVEL).$$mode.sdc \
+	  python3 scripts/handoff_sdc.py constraints/$(LEVEL)$(GRADE).$$mode.sdc \
 	    $(foreach corner,$(REFERENCE_CORNERS),$(corner)=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(corner).txt) \
 	    --generator "make standalone-sdc (scripts/clock_reference.tcl, scripts/handoff_sdc.py)" \
 	    --output $(HANDOFF_DIR)/$(LEVEL).$$mode.sdc || exit 1; \
@@ -455,7 +467,7 @@ compare-sdc:
 	@echo "$(LEVEL) mode corner: setup and hold of the design, inputs and outputs, committed then hand-off constraints (ps)"
 	@for mode in func shift; do for corner in $(REFERENCE_CORNERS); do \
 	  for kind in committed handoff; do \
-	    sdc=constraints/$(LEVEL).$$mode.sdc; [ $$kind = handoff ] && sdc=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc; \
+	    sdc=constraints/$(LEVEL)$(GRADE).$$mode.sdc; [ $$kind = handoff ] && sdc=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc; \
 	    libs="$(REFERENCE_LIBS_SS)"; [ $$corner = TT ] && libs="$(REFERENCE_LIBS_TT)"; [ $$corner = FF ] && libs="$(REFERENCE_LIBS_FF)"; \
 	    REFERENCE_LIBS="$$libs" REFERENCE_DB=$(LEVEL_DIR)/final.odb REFERENCE_SPEF=$(LEVEL_DIR)/final.spef \
 	      COMPARE_SDC=$$sdc COMPARE_OUT=$(COMPARE_DIR)/$(LEVEL).$$mode.$$corner.$$kind.txt \
@@ -466,3 +478,4 @@ compare-sdc:
 	done; done
 
 include eco/eco.mk
+include flow/grade.mk

@@ -19,6 +19,11 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # width in steps of four sites, height in pairs of rows
 set core_width [expr {ceil(sqrt($core_area / 2.0) / 0.216) * 0.216}]
 set core_height [expr {ceil(2.0 * $core_width / 0.54) * 0.54}]
+
+# a later grade keeps the outline frozen at RTL freeze
+if {[info exists ::env(BANK_CORE_SIZE)]} {
+  lassign $::env(BANK_CORE_SIZE) core_width core_height
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

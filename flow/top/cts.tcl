@@ -64,7 +64,7 @@ apply_bank_budgets
 repair_timing -setup -setup_margin 10
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 20
+repair_timing -hold -hold_margin 5 -setup_margin $::hold_setup_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -21,7 +21,7 @@ BLOCK_GDS_rce_top := $(BUILD)/rce_bank/final.gds
 
 # bank abstract, from the placed bank until it is routed
 BANK_SOURCE ?= $(BUILD)/rce_bank/final.odb
-BANK_SDC := constraints/rce_bank.func.sdc
+BANK_SDC := constraints/rce_bank$(GRADE).func.sdc
 .PHONY: bank-abstract
 bank-abstract: $(BANK_VIEWS)/rce_bank.lef
 
@@ -45,7 +45,7 @@ $(BANK_VIEWS)/rce_bank.lef: $(BANK_VIEWS)/abstract.stamp
 $(addprefix $(BANK_VIEWS)/,$(BANK_LIBERTY)): $(BANK_VIEWS)/rce_bank.lef
 
 # committed copies of the views
-BANK_VIEW_COPIES := views/rce_bank
+BANK_VIEW_COPIES := views/rce_bank$(GRADE)
 .PHONY: bank-views
 bank-views: $(BANK_VIEWS)/rce_bank.lef
 	mkdir -p $(BANK_VIEW_COPIES)

@@ -1,1 +1,1 @@
-s/-max 385 \[get_ports {pq_flow\[\*\]}\]/-max 200 [get_ports {pq_flow[*]}]/
+s/-max [0-9]* \[get_ports {pq_flow\[\*\]}\]/-max 200 [get_ports {pq_flow[*]}]/

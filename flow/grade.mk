@@ -1,0 +1,40 @@
+# The 1,250 MHz grade: both levels laid out anew from the RTL of release 1.1 at 0.800 ns, with constraints,
+# settings and views of their own. Its results mirror the build folder in GRADE_BUILD, so that the own checks
+# run on them with BUILD=$(GRADE_BUILD) GRADE=_1250.
+GRADE_BUILD := $(BUILD)/grade1250
+grade_make = $(MAKE) --no-print-directory GRADE=_1250 BUILD=$(GRADE_BUILD)
+.PHONY: grade grade-bank grade-views grade-top grade-power-record
+
+grade: grade-bank grade-views grade-top
+
+# the patched sources of release 1.1 come from the ECO's copy
+grade-bank: eco-source
+	$(grade_make) gds LEVEL=rce_bank
+
+# the bank's abstract and timing views, one session a corner, and the committed copies in views/rce_bank_1250
+grade-views:
+	$(grade_make) bank-abstract
+
+grade-top: eco-source
+	$(grade_make) gds LEVEL=rce_top
+
+# power and drop by rail from the grade's sign-off runs
+grade-power-record:
+	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
+	  rce_bank=$(BUILD)/signoff/rce_bank_1250/report.json rce_top=$(BUILD)/signoff/rce_top_1250/report.json
+
+# setup and hold of the top's interfaces at each corner of the final layout
+INTERFACE_DIR ?= $(BUILD)/interfaces
+.PHONY: interface-timing
+interface-timing:
+	$(call require,$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef,interface timing)
+	mkdir -p $(INTERFACE_DIR)
+	@echo "$(LEVEL) interface: worst setup and hold slack (ps) at SS, TT and FF"
+	@for corner in $(REFERENCE_CORNERS); do \
+	  libs="$(REFERENCE_LIBS_SS)"; [ $$corner = TT ] && libs="$(REFERENCE_LIBS_TT)"; [ $$corner = FF ] && libs="$(REFERENCE_LIBS_FF)"; \
+	  REFERENCE_LIBS="$$libs" REFERENCE_DB=$(LEVEL_DIR)/final.odb REFERENCE_SPEF=$(LEVEL_DIR)/final.spef REFERENCE_SDC=$(SDC) \
+	    REFERENCE_OUT=$(INTERFACE_DIR)/$(LEVEL).$$corner.txt \
+	    $(call check_layout,$(INTERFACE_DIR)/$(LEVEL).$$corner.log,scripts/interface_timing.tcl) > /dev/null \
+	    || { tail -5 $(INTERFACE_DIR)/$(LEVEL).$$corner.log; exit 1; }; \
+	  sed "s/^/$$corner /" $(INTERFACE_DIR)/$(LEVEL).$$corner.txt; \
+	done
