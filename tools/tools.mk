@@ -70,3 +70,7 @@ check_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(
 
 # netlists in the simulator with the kit's cell models, whose timing checks stay off
 netlist_sim_command = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) -I tests/scan -I tests/reset $(1)
+
+# repair of a routed database, the 1,250 MHz grade's last stage before fill
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR_HOOK
