@@ -54,7 +54,7 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOC
 # no scan twin for DFFHQx4, scan flops come by swap, flops in the first Vt only
 DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL $(GRADE_DONT_USE))
 
-export LEVEL LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS FAST_LIBS MACRO_LIBS
+export LEVEL GRADE LEVEL_DIR THREADS PLATFORM_DIR SDC SHIFT_SDC RTL_FILES SYNTH_LIBS FAST_LIBS MACRO_LIBS
 export TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE BLOCKS
 
 STAGES := synth floorplan pdn scan place
@@ -105,8 +105,16 @@ $(LEVEL_DIR)/cts.stamp: $(LEVEL_DIR)/place.odb FORCE
 	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/place.odb $(CTS_TCL) $(TREE_HOOK) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC) "=$(FAST_LIBS)"
 $(LEVEL_DIR)/route.stamp: $(LEVEL_DIR)/cts.odb FORCE
 	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/cts.odb $(ROUTE_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
-$(LEVEL_DIR)/final.stamp: $(LEVEL_DIR)/route.odb FORCE
-	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/route.odb $(FINISH_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
+# a grade whose settings name a repair of the routed database finishes from that
+ROUTED_ECO_TCL = $(ROUTED_ECO_TCL_$(LEVEL))
+export FINISH_INPUT = $(if $(ROUTED_ECO_TCL),eco,route)
+$(LEVEL_DIR)/eco.stamp: $(LEVEL_DIR)/route.odb FORCE
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.spef $(ROUTED_ECO_TCL) $(ROUTED_REPAIR_HOOK) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
+$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/eco.stamp
+	$(call pnr_command,eco,$(ROUTED_ECO_TCL))
+	cat $(LEVEL_DIR)/eco.summary.txt
+$(LEVEL_DIR)/final.stamp: $(LEVEL_DIR)/$(FINISH_INPUT).odb FORCE
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/$(FINISH_INPUT).odb $(FINISH_TCL) flow/open_corners.tcl $(STAGE_SOURCES_$(LEVEL)) $(SDC)
 
 $(LEVEL_DIR)/cts.odb: $(LEVEL_DIR)/cts.stamp
 	$(call pnr_command,cts,$(CTS_TCL))
@@ -159,7 +167,7 @@ equivalence: $(LEVEL_DIR)/place.odb
 	$(call equiv_run,$(LEVEL_DIR)/place.v)
 
 # sign-off's early run on the placed layout, and the checks that CI runs on every landing
-SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL)$(GRADE).toml
 EARLY_INPUT ?= $(LEVEL_DIR)/place.def
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS)
@@ -342,8 +350,8 @@ own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_DIR)/own
 	@failed=0; \
 	$(foreach level,$(CHECK_LEVELS),$(call own_level_checks,$(level))) \
-	$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
-	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54 --utilization-tolerance 1) \
+	$(if $(GRADE),echo "note: the grade keeps the outline frozen at the release's RTL freeze, so its own utilization there is not judged";,$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
+	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54 --utilization-tolerance 1)) \
 	for mode in func shift; do for corner in SS FF; do \
 	  echo "== clocks in $$mode mode at $$corner"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" \

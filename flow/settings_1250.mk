@@ -10,3 +10,6 @@ GRADE_DONT_USE := FAx1_ASAP7*
 # The query inputs keep 20 to 25 ps of setup at SS and miss hold at FF by about 2 ps, and hold repair
 # that keeps 20 ps of setup can add no delay there. With 10 ps kept it can.
 export HOLD_SETUP_MARGIN := 10
+
+# the top's last setup misses are repaired on its routed database before fill
+ROUTED_ECO_TCL_rce_top := flow/top/eco.tcl

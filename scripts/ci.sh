@@ -40,6 +40,13 @@ step "ECO 1 patch from the synthesized netlists" make --no-print-directory eco-p
 step "rce_top synthesis" make --no-print-directory synth LEVEL=rce_top
 step "rce_top early sign-off" make --no-print-directory signoff-early LEVEL=rce_top EARLY_INPUT=build/rce_top/synth.v
 
+# the 1,250 MHz grade: function of both levels on its configurations, its bank through placement and its early sign-off
+for level in rce_bank rce_top; do
+  step "$level grade function" signoff run signoff/${level}_1250.toml --only lock,design,bench --out build/signoff/${level}_1250.function -j 4
+done
+step "rce_bank grade flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
+step "rce_bank grade early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -1,6 +1,6 @@
 #!/bin/bash
-# both levels from a clean checkout to GDS and ECO 1 on them, the sign-off command at each of the four, then the own
-# checks on the ECO layouts
+# both levels of release 1.0 from a clean checkout to GDS, ECO 1 on them and the 1,250 MHz grade laid out anew, the
+# sign-off command at each of the six, then the own checks on the layouts of release 1.1 and of the grade
 # SIGNOFF_ARGS=--release applies the release bars
 cd "$(dirname "$0")/.."
 passed=0
@@ -55,7 +55,26 @@ step "flat timing fails on a missing instance or check" make --no-print-director
 step "own targets" make --no-print-directory own-checks CHECK_STAGE=final BUILD=$eco
 step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
 step "power and drop by rail" make --no-print-directory eco-power-record
-step "hand-off views" make --no-print-directory handoff
+step "release layouts equal to those of run release-2" sha256sum --check runs/release-2.layouts.sha256
+
+# the 1,250 MHz grade from the RTL of release 1.1, its sign-off at both levels, and the own checks on its layouts
+grade=build/grade1250
+step "grade rce_bank to GDS" make --no-print-directory grade-bank
+step "grade rce_bank views" make --no-print-directory grade-views
+step "grade rce_bank sign-off" verdict rce_bank_1250
+step "grade rce_top to GDS" make --no-print-directory grade-top
+step "grade rce_top sign-off" verdict rce_top_1250
+step "grade rce_bank floorplan and scan targets" make --no-print-directory check-floorplan LEVEL=rce_bank GRADE=_1250 BUILD=$grade
+for level in rce_bank rce_top; do
+  step "grade $level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final GRADE=_1250 BUILD=$grade
+done
+step "grade reset from X" make --no-print-directory reset-sim CHECK_STAGE=final GRADE=_1250 BUILD=$grade DESIGN_SUFFIX=_1250
+step "grade flat timing" make --no-print-directory flat-timing CHECK_STAGE=final GRADE=_1250 BUILD=$grade
+step "grade flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_1250 BUILD=$grade
+step "grade own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_1250 BUILD=$grade
+step "grade interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_1250 BUILD=$grade
+step "grade power and drop by rail" make --no-print-directory grade-power-record
+step "hand-off views of both grades" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,4 +1,4 @@
-set design_input $::env(LEVEL_DIR)/route.odb
+set design_input $::env(LEVEL_DIR)/$::env(FINISH_INPUT).odb
 set ::clock_tree_built 1
 source flow/top/corners.tcl
 source flow/top/reports.tcl
