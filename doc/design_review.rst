@@ -7,7 +7,9 @@ Findings R1 to R13 come from that review and S1 to S3 from a second review of
 the changed plan. D1 to D3 were found during the design and its first runs. The plan and the specification were changed as the fix
 column states, and no requirement was eased. E1 to E6 come from a review of ECO 1, the
 scrubber's read cadence, against the specification by a reader with no part
-in the change, before the RTL patch was written into ``eco/``.
+in the change, before the RTL patch was written into ``eco/``. G1 to G6 come
+from a review of the plan of the 1,250 MHz speed grade by a reader with no
+part in it.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +240,66 @@ in the change, before the RTL patch was written into ``eco/``.
        Release 1.0 behaved the same, only with earlier scrubs.
      - none; it needs 2^29 idle cycles at full width, and was worked by
        reasoning
+   * - G1
+     - At 800 ps the top's query inputs keep a minimum input delay of zero,
+       so they still need about 60 ps of delay at SS to meet hold, and with
+       it setup keeps about 3 ps. Hold repair, which stops at a setup margin
+       of 20 ps, leaves about 9 ps of hold at FF unrepaired. Repaired without
+       that margin, the release's runs gave a setup slack of -0.1 and 1.1 ps,
+       which become -14 and -13 ps at 800 ps. Faster cells and sizing cannot
+       remove delay that hold needs.
+     - serious
+     - The grade's top gives its port registers a short clock latency and
+       clocks the query input registers early, within the bound of G2, which
+       removes the hold delay behind the inputs. The grade's flow states its
+       own hold-repair margins.
+     - query input setup at SS and hold at FF on the grade's routed top (run
+       record Grade top sign-off)
+   * - G2
+     - At 800 ps the bound on a port register's distance from its level's
+       mean clock arrival is 5% of the period, 40 ps, not the release's
+       42 ps. A register placed 41 ps from the mean fails sign-off.
+     - minor
+     - The specification gives 40 ps for the grade, and the grade's port
+       budgets take a skew term of 55 ps in place of 57 ps.
+     - clock checks of the sign-off of ``rce_bank_1250`` and
+       ``rce_top_1250`` (run records Grade bank sign-off and Grade top
+       sign-off)
+   * - G3
+     - The ECO bank's 28.2 mW of clocked power, scaled by 0.840/0.800, gives
+       about 40.0 mW a bank and 188 mW for the engine, above the goals of
+       release 1.1 (39.0 mW and 184 mW).
+     - minor
+     - The grade has no power goal. Its power is recorded, measured with the
+       benches run at 0.800 ns, not at the release's period.
+     - sign-off power of both grade levels (run record Grade top sign-off),
+       and the integration notes, Power of the 1,250 MHz grade
+   * - G4
+     - Software that writes ``line_rate`` only where it differs from the
+       reset value leaves it at 84.0 bytes a cycle, which paces at 840 Gb/s
+       at 1.25 GHz.
+     - minor
+     - The integration notes give the rate units at 1.25 GHz and make a
+       write of ``line_rate`` (80.0 bytes a cycle for 800 Gb/s) a required
+       step of bring-up.
+     - none, a document item (integration notes, Speed grade 1,250 MHz,
+       Bring-up of the grade)
+   * - G5
+     - The external delays scaled to 362 ps and 520 ps read as a relaxed
+       target of the block. With a scheduler that still needs 546 ps, the
+       query inputs miss by about 23 ps.
+     - minor
+     - Both delays are stated as requirements on the grade's feedback source
+       and transmit scheduler, which must themselves close at 1.25 GHz.
+     - none, a document item (specification, Speed grade 1,250 MHz, and
+       integration notes, Speed grade 1,250 MHz, Clocks and external delays)
+   * - G6
+     - The release's constraints fix the period at 0.840 ns and hold the
+       release's external delays, so one set of files cannot serve both
+       grades unless the locked release files change.
+     - minor
+     - The release's constraints stay locked, and the grade has four
+       constraint files of its own. Only layout scripts may change, and
+       releases 1.0 and 1.1 must rebuild to the same final layouts.
+     - the release run of release 1.2, in which releases 1.0 and 1.1 rebuild
+       to the same final layouts (run record Release 1.2)

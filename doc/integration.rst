@@ -15,7 +15,9 @@ layout is unchanged, so the figures of the layout, clocks and scan chains
 below hold for both releases. They are those of the layouts that signed off
 on the single rebudget (run records Bank signed off on the single rebudget,
 Top signed off on the single rebudget), unless another run is named. Power
-and drop are given for each release.
+and drop are given for each release. Release 1.2 adds a faster grade with
+layouts of its own, and what differs for it is given in Speed grade
+1,250 MHz.
 
 Pins of rce_top
 ---------------
@@ -743,3 +745,137 @@ views.
      - the bank port budgets and their record
    * - manifest
      - the list of the folder's files
+
+Speed grade 1,250 MHz
+---------------------
+
+Release 1.2 adds a grade of the block in which ``core_clk`` runs at 800 ps
+(1.25 GHz). Both levels are laid out again from the RTL of release 1.1,
+which does not change. The ports, registers and transfers, the answer at the
+seventh ``core_clk`` edge after its query, the resets and their minimum low
+time, and the number of scan chains and their clocks are therefore those
+given above. So are the outlines, the pin edges, the routing layers and the
+shares of the static drop. The figures above that come from a layout (pin
+positions, insertion delays, chain lengths, drops and power) are those of
+release 1.1. The grade's own come from its sign-off runs (run records Grade
+bank sign-off and Grade top sign-off).
+
+Clocks and external delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - scan shift mode
+   * - ``core_clk``
+     - 800 ps (1.25 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+The delays outside the block keep the share of the core period that they
+have in release 1.1. They are requirements on the chip's logic at each
+interface, counted from the block's mean clock arrival, and each minimum is
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - release 1.1
+     - 1,250 MHz grade
+   * - feedback source
+     - ``fb_valid``, ``fb_data``, ``fb_ready``
+     - 380 ps
+     - 362 ps
+   * - transmit scheduler
+     - ``pq_valid``, ``pq_flow``, ``pq_len``, ``pq_ready``, ``pa_valid``,
+       ``pa_grant``, ``pa_flow``, ``pa_rate``
+     - 546 ps
+     - 520 ps
+   * - ring master
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_node_id``,
+       ``ring_out_valid``, ``ring_out_data``
+     - 2 ns
+     - 2 ns
+   * - test controller, functional mode
+     - ``scan_en``, and ``scan_in`` and ``scan_out`` of chains 0 to 18
+     - 168 ps
+     - 160 ps
+   * - test controller, functional mode
+     - ``scan_in[19]``, ``scan_out[19]``
+     - 1 ns
+     - 1 ns
+
+The feedback source and the transmit scheduler of a chip that uses the grade
+must themselves close at 1.25 GHz, within 362 ps and 520 ps. A scheduler
+that still needs the 546 ps of release 1.1 leaves the query inputs about
+23 ps short. The pacing pins leave 255 ps inside the top for each of input
+and output, against 269 ps at 1.19 GHz. In the scan shift mode every port
+keeps a fifth of the 10 ns shift period, as in release 1.1.
+
+Rate units
+~~~~~~~~~~
+
+Rates, the line rate among them, are counted in bytes a ``core_clk`` cycle
+in Q7.13 (specification, Number formats), so their value in bits a second
+follows the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - at 1.19 GHz
+     - at 1.25 GHz
+   * - one byte a cycle
+     - 9.52 Gb/s
+     - 10 Gb/s
+   * - one rate unit (2^-13 bytes a cycle)
+     - 1.162 Mb/s
+     - 1.221 Mb/s
+   * - unit of the additive step (4 rate units)
+     - 4.65 Mb/s
+     - 4.88 Mb/s
+   * - reset value of ``line_rate``, 688,128 (84.0 bytes a cycle)
+     - 800 Gb/s
+     - 840 Gb/s
+   * - ``line_rate`` for 800 Gb/s
+     - 688,128 (84.0 bytes a cycle)
+     - 655,360 (80.0 bytes a cycle)
+
+Burst caps, packet lengths and credit are in bytes, and timestamps and base
+RTT in ns, so they do not depend on the clock. The additive step of a class
+word is counted in rate units, and its value in Mb/s grows with them.
+
+Bring-up of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Software brings the grade up in the order given in Connecting the
+interfaces, except that step 2 must always write ``line_rate`` (address
+0x002, bits 19:0, Q7.13 bytes a cycle). For 800 Gb/s the value is 655,360,
+which is 80.0 bytes a cycle. Left at its reset value of 688,128, the line
+rate is 840 Gb/s at 1.25 GHz, and every flow can be paced up to it.
+
+Power of the 1,250 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power at the workload is measured at TT with the benches run at 0.800 ns,
+the grade's period. The grade has no power goal. Its clocked power rises with
+the clock, and the goals of release 1.1 are not carried over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - release 1.1 (mW)
+     - 1,250 MHz grade (mW)
+   * - each bank (``rce_bank``)
+     - 38.6
+     - PENDING
+   * - whole engine (``rce_top``)
+     - 181.6
+     - PENDING

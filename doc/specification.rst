@@ -805,6 +805,82 @@ The top's tree drives each bank's clock pin early by the bank's insertion
 delay, so that the mean clock arrival at the bank's registers lies within
 15 ps of the top's. Port registers lie within 42 ps of their level's mean.
 
+Speed grade 1,250 MHz
+---------------------
+
+Release 1.2 adds a speed grade in which ``core_clk`` runs at 800 ps
+(1.25 GHz). The grade is a new layout of both levels from the RTL of
+release 1.1 (the frozen RTL with the ECO 1 patch), which does not change.
+Function, formats, latencies and throughput in cycles are therefore those
+given above. The rate loop is 16 cycles, a pacing answer leaves the top
+7 cycles after its query, and the engine takes one event and one query every
+cycle.
+
+Only the core period changes, together with the delays outside the block
+that are set as a share of it. The ring clock (5 ns) and the scan shift clock
+(10 ns), the functional and scan shift modes, the corners, the clock
+uncertainty (25 ps for setup, 10 ps for hold), the 5% on-chip variation
+derate, the routing layers and the outlines (bank 57.888 x 113.940 um, top
+335.664 x 139.860 um) are those of the release. So are the shares of the
+static drop (0.5% inside a bank, 2.5% in the top), the limit of 35% of cells
+on SLVT and the cell count limits of both levels. The four banks still share
+one abstract and one set of port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1,250 MHz grade
+   * - ``core_clk`` period
+     - 840 ps (1.19 GHz)
+     - 800 ps (1.25 GHz)
+   * - feedback input and output delay
+     - 380 ps
+     - 362 ps (45.2% of the period)
+   * - pacing query input and answer output delay
+     - 546 ps
+     - 520 ps (65% of the period)
+   * - ring input and output delay
+     - 2 ns
+     - 2 ns
+   * - ``core_clk`` scan port delay, functional mode
+     - 168 ps
+     - 160 ps (20% of the period)
+
+The delays outside the block are requirements on the feedback source and the
+transmit scheduler of the grade, which must themselves close at 1.25 GHz.
+They do not relax any target of the engine. A scheduler that still needs the
+546 ps of the release would leave the query inputs about 23 ps short. The
+pacing pins leave 800 - 520 - 25 = 255 ps inside the top for each of the
+input and output, against 269 ps at 1.19 GHz. The scan ports on ``ring_clk``
+keep a fifth of its period, as in the release.
+
+Port registers must lie within 40 ps (5% of the period) of their level's mean
+clock arrival, and the mean clock arrival of each bank within 15 ps of the
+top's. A top register can then be clocked up to 55 ps early or late against
+a bank's mean, which is the skew term of the grade's port budgets (Port
+budgets, Bank ports of the 1,250 MHz grade).
+
+Rates are given in bytes a ``core_clk`` cycle (Q7.13), so their value in bits
+a second follows the clock. At 1.25 GHz one byte a cycle is 10 Gb/s, against
+9.52 Gb/s at 1.19 GHz, and one rate unit is 1.221 Mb/s. The reset value of
+``line_rate``, 688,128 (84.0 bytes a cycle), is 840 Gb/s at 1.25 GHz.
+Bring-up of the grade must therefore always write ``line_rate``, with
+655,360 (80.0 bytes a cycle) for 800 Gb/s (Integration notes, Speed grade
+1,250 MHz). Figures above that are given in cycles hold unchanged, and those
+in seconds that rest on a count of cycles, such as the wrap of the refill
+time, are 0.800/0.840 of their value at 1.19 GHz. Times in ns (timestamps
+and base RTT) do not depend on the clock, and the minimum reset length of
+20 ns and 16 cycles still holds.
+
+The grade has constraint files of its own,
+``constraints/rce_bank_1250.func.sdc``, ``rce_bank_1250.shift.sdc``,
+``rce_top_1250.func.sdc`` and ``rce_top_1250.shift.sdc``, and is signed off
+by the configurations ``rce_bank_1250`` and ``rce_top_1250``. The release's
+constraints are unchanged, and releases 1.0 and 1.1 must still rebuild to
+their released layouts.
+
 Scan
 ----
 
