@@ -191,7 +191,7 @@ IMAGE_RESOLUTION ?= 0.1
 IMAGE_STAGE ?= place
 image: $(LEVEL_DIR)/$(IMAGE_STAGE).def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)_$(IMAGE_STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LEVEL_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(CURDIR)/doc/images/$(LEVEL)$(GRADE)_$(IMAGE_STAGE).png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LEVEL_DIR)/image.log 2>&1 || (tail -20 $(LEVEL_DIR)/image.log; exit 1)
 
 # every bench run of a level in the four-state simulator
@@ -346,11 +346,12 @@ $(call own_step,$(1) outline and utilization,python3 scripts/check_outline.py $(
 $(call own_step,$(1) routing layers,python3 scripts/check_layers.py $(call LAYOUT_$(CHECK_STAGE),$(1)) $(LAYER_ARGS_$(1)))
 $(call own_step,$(1) SLVT share,python3 scripts/slvt_share.py $(call LAYOUT_$(CHECK_STAGE),$(1)))
 endef
+freeze_note = echo "note: the grade keeps the outline frozen at the release's RTL freeze, so its own utilization there is not judged";
 own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_DIR)/own
 	@failed=0; \
 	$(foreach level,$(CHECK_LEVELS),$(call own_level_checks,$(level))) \
-	$(if $(GRADE),echo "note: the grade keeps the outline frozen at the release's RTL freeze, so its own utilization there is not judged";,$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
+	$(if $(GRADE),$(freeze_note),$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
 	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54 --utilization-tolerance 1)) \
 	for mode in func shift; do for corner in SS FF; do \
 	  echo "== clocks in $$mode mode at $$corner"; \

@@ -249,10 +249,14 @@ part in it.
        which become -14 and -13 ps at 800 ps. Faster cells and sizing cannot
        remove delay that hold needs.
      - serious
-     - The grade's top gives its port registers a short clock latency and
-       clocks the query input registers early, within the bound of G2, which
-       removes the hold delay behind the inputs. The grade's flow states its
-       own hold-repair margins.
+     - The plan named a short clock latency to the top's port registers,
+       with the query registers clocked early within the bound of G2. On
+       the grade's routed top the long branch of the tree to the pacing
+       registers put them 13 ps before the mean at SS and 16 ps after it at
+       FF, which is what narrowed the window. The grade's top tree is held
+       to 10 ps of skew, which brings them to the mean at SS and 9 to 11 ps
+       after it at FF, and its hold repair keeps 10 ps of setup in place of
+       20 ps. Clocking them early was not needed and was not applied.
      - query input setup at SS and hold at FF on the grade's routed top (run
        record Grade top sign-off)
    * - G2

@@ -24,7 +24,7 @@ step() {
 
 verdict() {
   local level=$1
-  signoff run signoff/$level.toml -j 6 $SIGNOFF_ARGS --out build/signoff/$level | tee build/signoff-$level.log
+  signoff run signoff/$level.toml -j 12 $SIGNOFF_ARGS --out build/signoff/$level | tee build/signoff-$level.log
   tail -1 build/signoff-$level.log | grep -q '^SIGNOFF PASS'
 }
 
