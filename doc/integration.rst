@@ -875,7 +875,10 @@ the clock, and the goals of release 1.1 are not carried over.
      - 1,250 MHz grade (mW)
    * - each bank (``rce_bank``)
      - 38.6
-     - PENDING
+     - 40.5
+   * - top's own cells and memories
+     - 27.4
+     - 29.2
    * - whole engine (``rce_top``)
      - 181.6
-     - PENDING
+     - 191.0

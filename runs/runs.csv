@@ -38,3 +38,13 @@ drc-seeds-1,both,DRC on two more draws of windows,,,,,0,,layouts of 13a92c7; --s
 eco-bank-1,rce_bank,ECO 1 on the routed bank and sign-off PASS,24.2,0.0,6.7,0,0,2093.6,commit 95ee0bd; 19 endpoints; 96 cells added 38 removed 0 moved; 38.6 mW against 41.8
 eco-top-1,rce_top,sign-off on the ECO bank,16.9,0.0,6.9,0,0,2453.8,commit 95ee0bd; FAIL frozen (start equal to the final DEF) and levels (bank GDS written again with a new time stamp); 181.6 mW
 release-2,both,make signoff --release from a clean checkout,16.9,0.0,6.7,0,0,,commit eb15190; release 1.1 = release 1.0 with ECO 1; SIGNOFF PASS with release bars at rce_bank rce_top rce_bank_eco rce_top_eco; 24 steps passed 0 failed; flat 19.2 / 6.8 ps
+grade-place-1,both,synthesis and placement at 0.800 ns,13.0,0.0,,,,2187.2,bank placed -41.8 ps before repair; top placed 44.6 ps on ideal clocks; 12221 and 11897 cells synthesized
+grade-bank-1,rce_bank,sign-off FAIL (record),24.8,0.0,7.1,0,0,2157.2,first build; no row in runs/signoff.csv yet; 40.2 mW
+grade-bank-2,rce_bank,sign-off PASS,28.0,0.0,6.4,0,0,2259.5,high effort synthesis and no full adder; scan budgets against the top's ports; 40.5 mW; drop 0.43%
+grade-top-1,rce_top,final layout,-31.0,-481.3,2.6,,,,first build; banks' scan_out budgets infeasible at the tree (-78.8 ps); hop lane full adder ripple
+grade-top-2,rce_top,final layout,-27.4,-89.8,6.9,,,,scan port budgets against the top's ports; synthesis at high effort
+grade-top-3,rce_top,final layout,20.8,0.0,-1.7,,,,full adder barred; query inputs 23.3 ps setup at SS and -2.2 ps hold at FF
+grade-top-4,rce_top,final layout,6.7,0.0,7.9,,,2606.8,hold repair keeps 10 ps of setup; routed repair stage; query inputs 6.6 / 8.6 ps
+grade-flat-1,both,flat timing of grade-top-4 and grade-bank-2,-1.1,,6.9,,,,query input at SS; banks' means 5 to 11 ps after the top's; no delay outside a budget
+grade-top-5,rce_top,final layout,11.8,0.0,7.8,,,2612.2,tree held to 10 ps of skew; query inputs 11.6 / 17.0 ps; 1032 hold cells
+grade-flat-2,both,flat timing of the signed-off grade levels,3.4,0.0,6.9,,,,least bank port slack 167.7 / 46.3 ps; no budget changed

@@ -1,0 +1,142 @@
+Grade top sign-off
+==================
+
+The grade's top was built on the grade's bank views at 0.800 ns five times
+before the signed-off layout. Each run took the whole flow, synthesis to GDS,
+in under four minutes on eight threads; the first three and the fifth in
+trial folders, on the views of the first bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS, tree and global route (budgets)
+     - setup at SS, final (bank view)
+     - query inputs, setup SS and hold FF
+   * - grade-top-1
+     - first build, release settings
+     - -78.8 ps, -72.8 ps
+     - -31.0 ps
+     - not read
+   * - grade-top-2
+     - scan port budgets against the top's ports, synthesis at high effort
+     - -52.5 ps, -45.7 ps
+     - -27.4 ps
+     - +13.4 ps, +24.5 ps
+   * - grade-top-3
+     - full adder barred
+     - -18.9 ps, +1.1 ps
+     - +20.8 ps
+     - +23.3 ps, -2.2 ps
+   * - grade-top-4
+     - hold repair keeps 10 ps of setup, routed repair stage, new bank views
+     - -33.4 ps, -12.4 ps
+     - +6.7 ps
+     - +6.6 ps, +8.6 ps
+   * - grade-top-5
+     - tree held to 10 ps of skew
+     - -33.3 ps, -0.7 ps
+     - +11.8 ps
+     - +11.6 ps, +17.0 ps
+
+The first build missed at the tree by 78.8 ps on paths from the banks'
+``scan_out`` pins to the top's ``scan_out`` ports. The bank chains run straight
+to the top's scan ports, and the first budget of 130 ps took a top register
+at the far end. With the top's port delay of 160 ps, the path had no time
+left at all. The scan port budgets were derived again by the same method with
+the port at the far end (250 ps and -55 ps, Port budgets, Bank ports of the
+1,250 MHz grade), before any flat run, so this is no rebudget.
+
+The top's own worst path was a hop lane product:
+
+.. code-block:: text
+
+    u_ingress.t3_recip[0]$_DFF_P_/CLK   274.3   launch branch
+    _19785_/CON (FAx1_ASAP7_75t_L)       24.9   slew 47.1
+    _19789_ .. _19896_ (MAJx2)          14 x 24 to 33 ps, carry ripple
+    u_ingress.lanes[2].u_hop_lane.partial[62]$_DFF_P_/D   1046.6
+    capture branch                      235.2 after the period
+                                        -31.0   slack (VIOLATED)
+
+Synthesis at high effort took 3.6 ps off it. Barring the full adder, whose
+carry output drove at 75 to 82 ps of slew in the ripple, took the final
+setup to +20.8 ps.
+
+That run then missed hold at FF on the query inputs by 2.2 ps, with 23.3 ps
+of setup at SS: the hold repair kept 20 ps of setup and could add no delay.
+With 10 ps kept, the next build met both, but the routed top missed setup on
+the global routes and on its extraction, so a stage was added that repairs
+the routed database on extracted wires in rounds, each routed and extracted
+again, before fill (``flow/top/eco.tcl``). On grade-top-4 it took the setup
+with the budget arcs from -0.7 ps to +2.7 ps.
+
+Flat timing of grade-top-4 with the banks then gave -1.1 ps of setup at SS on
+``pq_flow[1]`` to ``u_pacing_port.query_valid[0]``. Flat, the mean clock
+arrival counts the banks' registers too, 5 to 11 ps after the top's, so every
+input delay starts later. The query registers sat 13 ps before the mean at
+SS and 16 ps after it at FF, behind a long wire in their branch of the tree,
+which narrowed the window between setup at SS and hold at FF to 15 ps. With
+the tree held to 10 ps of skew they sit at the mean at SS and 9 to 11 ps
+after it at FF, and the window grew to 28.6 ps (grade-top-5, which is the
+signed-off layout, rebuilt in ``build/grade1250``).
+
+The early clocking of the query registers that the plan named was not
+needed and was not applied. The top carries 1,032 hold cells (release 1.1:
+1,097).
+
+Sign-off
+--------
+
+``signoff run signoff/rce_top_1250.toml --record`` on grade-top-5, with the
+grade's bank views and the bank's run of grade-bank-2:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 72 s
+    PASS  clocks       16 of 16 items passed, 221 s
+    PASS  power        4 of 4 items passed, 227 s
+            191 mW on the run test=workload, mode func, corner TT
+            the workload test=workload runs core_clk at 0.8 ns, and the mode func signs it off at 0.8 ns
+    PASS  ir           2 of 2 items passed, 387 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  drc          3 of 3 items passed, 831 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_pacing_latency_cycles=7 synth_cells=13837 power_mw=191.02 period_ns=0.8 setup_slack_ns=0.012502 hold_slack_ns=0.007713
+    SIGNOFF PASS rce_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (top on the ECO bank)
+     - 1,250 MHz grade
+   * - setup at SS, hold at FF
+     - 16.9 ps, 6.9 ps
+     - 12.5 ps, 7.7 ps
+   * - query inputs, setup at SS and hold at FF
+     - not read
+     - 11.6 ps, 17.0 ps
+   * - port registers from the top's mean
+     - 14.2 ps (of 42)
+     - 10.9 ps (of 40)
+   * - static drop, worst rail, top share
+     - 2.21%
+     - 2.32% (2.75% with the bank's 0.43%)
+   * - power at the workload: each bank, top's own, engine
+     - 38.6, 27.4, 181.6 mW
+     - 40.5, 29.2, 191.0 mW
+   * - synthesized and placed cells of the top
+     - 11,705, 16,910
+     - 13,837, 18,382
+   * - mutants caught
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+The engine's power is that of the top's workload at 0.800 ns with each bank
+at its own run's power, and the memories' figures of the specification, so
+it is an estimate; the top's own share is the engine less four banks. The
+survivors are those of the ECO top's draw: a clock gate's test enable stuck
+at 1, two of the scrubber's owed flags, which the reduced-width scrubber test
+catches, and the event buffer's ``issue`` stuck at 1 in ``u_bank2``, which
+was not run by hand. The DRC deck ran on 96 of the die's 476 windows.
