@@ -162,9 +162,12 @@ ci-flow: $(LEVEL_DIR)/place.odb
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 	@echo "ci-flow: passed"
 
-# placed netlist against the RTL, scan held off
+# placed or final netlist against the RTL, scan held off
 equivalence: $(LEVEL_DIR)/place.odb
 	$(call equiv_run,$(LEVEL_DIR)/place.v)
+.PHONY: equivalence-final
+equivalence-final: $(LEVEL_DIR)/final.odb
+	$(call equiv_run,$(LEVEL_DIR)/final.v)
 
 # sign-off's early run on the placed layout, and the checks that CI runs on every landing
 SIGNOFF_CONFIG ?= signoff/$(LEVEL)$(GRADE).toml

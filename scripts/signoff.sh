@@ -64,6 +64,7 @@ step "grade rce_bank views" make --no-print-directory grade-views
 step "grade rce_bank sign-off" verdict rce_bank_1250
 step "grade rce_top to GDS" make --no-print-directory grade-top
 step "grade rce_top sign-off" verdict rce_top_1250
+step "grade rce_bank netlist equivalent to the RTL" make --no-print-directory equivalence-final LEVEL=rce_bank GRADE=_1250 BUILD=$grade
 step "grade rce_bank floorplan and scan targets" make --no-print-directory check-floorplan LEVEL=rce_bank GRADE=_1250 BUILD=$grade
 for level in rce_bank rce_top; do
   step "grade $level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final GRADE=_1250 BUILD=$grade

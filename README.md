@@ -132,8 +132,8 @@ Open:
 - sign-off's comparison of the bank's RTL and netlist rests on random
   simulation for 71 of its 9,717 compare points (the pacing pipeline's high
   product), in release 1.0, in ECO 1 and in the grade, though its
-  equivalence check and the project's own proofs of the placed bank and the
-  ECO bank pass; no own proof of the grade's bank netlist was run;
+  equivalence check and the project's own proofs of the placed bank, the
+  ECO bank and the grade's placed and final bank pass;
 - the grade's flat setup at SS is 3.4 ps, on the query inputs, whose
   reference mean moves 5 to 11 ps later when the banks' registers are
   counted; the top alone gives them 11.6 ps;
@@ -164,7 +164,7 @@ level. `build/` holds every result.
 | `make scan-sim`, `reset-sim`, `flat-timing`, `own-checks` | scan shift through every chain, reset from an unknown state, flat timing across both levels with every bank port against its budget, and the targets that `signoff` does not measure |
 | `make check-floorplan LEVEL=...` | floorplan, pin, macro, scan and layer targets of a placed level |
 | `make slvt LEVEL=...` | SLVT share of the netlist and the placement |
-| `make equivalence LEVEL=rce_bank` | the placed netlist proved equal to the RTL |
+| `make equivalence LEVEL=rce_bank`, `equivalence-final` | the placed or the final netlist proved equal to the RTL |
 | `make size` | the bank synthesized at 128, 256 and 512 flows |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
 | `make image LEVEL=... IMAGE_STAGE=final` | a layout picture in `doc/images/` |
@@ -177,8 +177,8 @@ sign-off's early run at both levels, the design and bench checks of the two
 ECO configurations, the patched scrubber test with its failing case on the
 release 1.0 scrubber, the ECO patch generation, the design and bench checks
 of the two grade configurations, and the grade's bank through placement with
-sign-off's early run, and closes with the count of passed and failed steps
-(20 steps, about 8 minutes). The patch generator needs `z3`, which `.ci/run`
+the equivalence of its placed netlist and sign-off's early run, and closes
+with the count of passed and failed steps (21 steps, about 8 minutes). The patch generator needs `z3`, which `.ci/run`
 installs.
 
 ## Records
