@@ -29,13 +29,9 @@ uncertainty, on ideal clocks.
      - +13.0 ps
      - +44.6 ps (first build), +33.2 ps (final settings)
 
-The synthesis of the top reported the clock missed by 12 ps on its own
-estimate and proposed the longer search:
-
-.. code-block:: text
-
-    [FLOW-040] 11906 cells, 3161 of them registers, area 18267.8; the clock of 800 ps is missed by 12 ps
-    [FLOW-044] the clock is missed by 1.6%, within the 3% by which layouts part from the estimate
+Synthesis of the top reported the clock missed by 12 ps on its own estimate
+of the layout and proposed a longer search, which the grade takes (its notes
+are quoted in the tools' README).
 
 The bank's worst placed paths before repair were the refill product of the
 pacing pipeline (``p3_elapsed`` to ``p4_middle_product``) and the divider's
