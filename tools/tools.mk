@@ -3,8 +3,10 @@ PNR ?= laypnr
 EQUIV ?= eqcheck
 SIM ?= poppy
 
-# synthesis; the 1,250 MHz grade takes the longer search, which its first build asked for (FLOW-044)
+# synthesis
 synth_command = $(SYNTH) --run-record $(LEVEL_DIR)/synth.record.json tools/synth.tcl
+
+# The 1,250 MHz grade builds at high effort, as its first build's FLOW-044 note proposed.
 SYNTH_OPTIONS__1250 := -effort high
 export SYNTH_OPTIONS := $(SYNTH_OPTIONS_$(GRADE))
 
@@ -73,6 +75,6 @@ check_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(
 # netlists in the simulator with the kit's cell models, whose timing checks stay off
 netlist_sim_command = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) -I tests/scan -I tests/reset $(1)
 
-# repair of a routed database, the 1,250 MHz grade's last stage before fill
+# repair of a routed database
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 export ROUTED_REPAIR_HOOK
