@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL ?= rce_bank
-# speed grade: empty for the releases at 1.19 GHz, _1250 for 1.25 GHz
+# speed grade suffix, empty or _1250
 GRADE ?=
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -403,7 +403,7 @@ power-record:
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
-# hand-off views of both levels of each grade, from their final layouts, each grade in a folder of its own
+# hand-off views, one folder a grade
 .DEFAULT_GOAL := handoff
 HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
 GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
@@ -415,8 +415,8 @@ handoff:
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory handoff-views GRADE=_1250 BUILD=$(GRADE_BUILD) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 
-# Release 1.1 is release 1.0 with ECO 1: its top's layout is the release's, merged with the ECO bank's GDS.
-# The grade's layouts are its own.
+# Release 1.1 is release 1.0 with ECO 1, and its top's layout is the release's merged with the ECO bank's
+# GDS. The grade's layouts are its own.
 HANDOFF_WRITERS_ := eco-bank eco-top eco-views
 HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views
 HANDOFF_SCRIPTS_ := eco/bank.tcl and flow/finish.tcl

@@ -20,7 +20,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / 2.0) / 0.216) * 0.216}]
 set core_height [expr {ceil(2.0 * $core_width / 0.54) * 0.54}]
 
-# a later grade keeps the outline frozen at RTL freeze
+# frozen outline of a grade
 if {[info exists ::env(BANK_CORE_SIZE)]} {
   lassign $::env(BANK_CORE_SIZE) core_width core_height
 }

@@ -1,6 +1,4 @@
-# The 1,250 MHz grade: both levels laid out anew from the RTL of release 1.1 at 0.800 ns, with constraints,
-# settings and views of their own. Its results mirror the build folder in GRADE_BUILD, so that the own checks
-# run on them with BUILD=$(GRADE_BUILD) GRADE=_1250.
+# 1,250 MHz grade
 GRADE_BUILD := $(BUILD)/grade1250
 grade_make = $(MAKE) --no-print-directory GRADE=_1250 BUILD=$(GRADE_BUILD)
 .PHONY: grade grade-bank grade-views grade-top grade-power-record

@@ -3,7 +3,7 @@
 # bank core of the frozen outline, 57.888 x 113.940 um less the 1.08 um margin
 export BANK_CORE_SIZE := 55.728 111.780
 
-# The full adder's carry output drives at 75 to 80 ps of slew and set the hop lanes' worst paths, so
+# The full adder's carry output drives at 75 to 82 ps of slew and set the hop lanes' worst paths, so
 # sums are built of majority and exclusive-or cells.
 GRADE_DONT_USE := FAx1_ASAP7*
 

@@ -40,7 +40,7 @@ step "ECO 1 patch from the synthesized netlists" make --no-print-directory eco-p
 step "rce_top synthesis" make --no-print-directory synth LEVEL=rce_top
 step "rce_top early sign-off" make --no-print-directory signoff-early LEVEL=rce_top EARLY_INPUT=build/rce_top/synth.v
 
-# the 1,250 MHz grade: function of both levels on its configurations, its bank through placement and its early sign-off
+# 1,250 MHz grade
 for level in rce_bank rce_top; do
   step "$level grade function" signoff run signoff/${level}_1250.toml --only lock,design,bench --out build/signoff/${level}_1250.function -j 4
 done

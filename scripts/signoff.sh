@@ -1,6 +1,4 @@
 #!/bin/bash
-# both levels of release 1.0 from a clean checkout to GDS, ECO 1 on them and the 1,250 MHz grade laid out anew, the
-# sign-off command at each of the six, then the own checks on the layouts of release 1.1 and of the grade
 # SIGNOFF_ARGS=--release applies the release bars
 cd "$(dirname "$0")/.."
 passed=0
@@ -57,7 +55,7 @@ step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
 step "power and drop by rail" make --no-print-directory eco-power-record
 step "release layouts equal to those of run release-2" sha256sum --check runs/release-2.layouts.sha256
 
-# the 1,250 MHz grade from the RTL of release 1.1, its sign-off at both levels, and the own checks on its layouts
+# 1,250 MHz grade
 grade=build/grade1250
 step "grade rce_bank to GDS" make --no-print-directory grade-bank
 step "grade rce_bank views" make --no-print-directory grade-views

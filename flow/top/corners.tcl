@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set stage_dir $::env(LEVEL_DIR)
 set_thread_count $::env(THREADS)
 
-# setup slack that hold repair keeps; the 1,250 MHz grade sets its own
+# setup slack kept by hold repair
 set ::hold_setup_margin 20
 if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
   set ::hold_setup_margin $::env(HOLD_SETUP_MARGIN)

@@ -11,7 +11,7 @@ write_stage_summary eco.before
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $stage_dir/eco.before.paths.txt
 
-# the last setup misses repaired on the routed database, with what changed routed and extracted again
+# routed repair of the last misses
 source $::env(ROUTED_REPAIR_HOOK)
 check_placement
 
