@@ -8,8 +8,8 @@ the changed plan. D1 to D3 were found during the design and its first runs. The 
 column states, and no requirement was eased. E1 to E6 come from a review of ECO 1, the
 scrubber's read cadence, against the specification by a reader with no part
 in the change, before the RTL patch was written into ``eco/``. G1 to G6 come
-from a review of the plan of the 1,250 MHz speed grade by a reader with no
-part in it.
+from a review of the 1,250 MHz grade's plan against the requirements and the
+release's records, by a reader with no part in it.
 
 .. list-table::
    :header-rows: 1

@@ -757,8 +757,9 @@ time, and the number of scan chains and their clocks are therefore those
 given above. So are the outlines, the pin edges, the routing layers and the
 shares of the static drop. The figures above that come from a layout (pin
 positions, insertion delays, chain lengths, drops and power) are those of
-release 1.1. The grade's own come from its sign-off runs (run records Grade
-bank sign-off and Grade top sign-off).
+release 1.1. The grade keeps the pin positions of release 1.1. Its power is
+given below, and its other layout figures are in the run records Grade bank
+sign-off and Grade top sign-off.
 
 Clocks and external delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ top's scan ports. It signed off with ``--record``:
      - 24.8 ps, 7.1 ps
      - 28.0 ps, 6.4 ps
    * - synthesized and placed cells
-     - 12,136, 13,472
+     - 12,136, 13,530
      - 12,221
      - 13,111, 15,026
    * - power at the workload
@@ -73,3 +73,9 @@ specification, so it is an estimate. Of the 40.5 mW, 29.1 mW is in the
 register files. The bank's three survivors are the scrubber's, as in
 release 1.1 (run record Mutants of the ECO 1 bank), and the reduced-width
 scrubber test catches them. The DRC deck ran on 36 of the die's 72 windows.
+
+The equivalence checker proved the placed and the final netlist of the
+signed-off bank equal to the RTL of release 1.1, with ``scan_en`` held at 0
+and the scan outputs taken off (``make equivalence`` and ``make
+equivalence-final`` with ``GRADE=_1250 BUILD=build/grade1250``). The routed
+bank is drawn in ``doc/images/rce_bank_1250_final.png``.

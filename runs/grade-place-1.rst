@@ -42,7 +42,7 @@ adders whose carry output drives at 75 to 82 ps of slew, behind a fan-out of
 ``t3_recip`` to five lanes, with 39 ps between the launch and capture
 branches of the tree.
 
-Levers planned from these paths:
+Changes taken from these paths:
 
 - synthesis at high effort for the grade (tools), and the full adder barred
   from the grade's synthesis and repair, so that sums are built of majority

@@ -1,10 +1,13 @@
 Grade top sign-off
 ==================
 
-The grade's top was built on the grade's bank views at 0.800 ns five times
-before the signed-off layout. Each run took the whole flow, synthesis to GDS,
-in under four minutes on eight threads; the first three and the fifth in
-trial folders, on the views of the first bank.
+The grade's top was built at 0.800 ns five times. Each run took the whole
+flow, synthesis to GDS, in under four minutes on eight threads. The first
+three were built on the views of the first bank (run record Grade bank
+sign-off), the last two on those of the signed-off bank. The fifth was built
+in a trial folder and again in ``build/grade1250``, and again at four threads
+in another folder, with the same final DEF each time. The table gives the
+flow's own timing of each run, and sign-off's figures follow below.
 
 .. list-table::
    :header-rows: 1
@@ -63,27 +66,33 @@ Synthesis at high effort took 3.6 ps off it. Barring the full adder, whose
 carry output drove at 75 to 82 ps of slew in the ripple, took the final
 setup to +20.8 ps.
 
-That run then missed hold at FF on the query inputs by 2.2 ps, with 23.3 ps
-of setup at SS: the hold repair kept 20 ps of setup and could add no delay.
-With 10 ps kept, the next build met both, but the routed top missed setup on
-the global routes and on its extraction, so a stage was added that repairs
-the routed database on extracted wires in rounds, each routed and extracted
-again, before fill (``flow/top/eco.tcl``). On grade-top-4 it took the setup
-with the budget arcs from -0.7 ps to +2.7 ps.
+That run then missed hold at FF on the query inputs by 2.2 ps with 23.3 ps
+of setup at SS, because hold repair kept 20 ps of setup and could add no
+delay. With 10 ps kept, the next build met both, but the routed top missed
+setup on its extracted wires with the budget arcs, so a stage was added that
+repairs the routed database on extracted wires in rounds, each routed and
+extracted again, before fill (``flow/top/eco.tcl``). On grade-top-4 it took
+that setup from -12.4 ps (TNS -83.3 ps) to -12.2 ps (TNS -28.0 ps), and on
+grade-top-5 from -0.7 ps to +2.7 ps. The setup left on grade-top-4 was the
+event bus into ``u_bank3`` against its budget arc, which flat timing then
+found within the budget (run record Grade flat timing).
 
 Flat timing of grade-top-4 with the banks then gave -1.1 ps of setup at SS on
 ``pq_flow[1]`` to ``u_pacing_port.query_valid[0]``. Flat, the mean clock
 arrival counts the banks' registers too, 5 to 11 ps after the top's, so every
-input delay starts later. The query registers sat 13 ps before the mean at
-SS and 16 ps after it at FF, behind a long wire in their branch of the tree,
+input delay starts later. On grade-top-4 the query registers sat 13 ps
+before the mean at SS and 16 ps after it at FF, behind a long wire in their
+branch of the tree,
 which narrowed the window between setup at SS and hold at FF to 15 ps. With
 the tree held to 10 ps of skew they sit at the mean at SS and 9 to 11 ps
-after it at FF, and the window grew to 28.6 ps (grade-top-5, which is the
-signed-off layout, rebuilt in ``build/grade1250``).
+after it at FF, and the window grew to 28.6 ps (grade-top-5). The banks'
+mean clock arrivals lie 3.5 to 10.6 ps after the top's at SS and 7.3 to
+11.7 ps after it at FF (``make own-checks``, limit 15 ps).
 
-The early clocking of the query registers that the plan named was not
-needed and was not applied. The top carries 1,032 hold cells (release 1.1:
-1,097).
+Clocking the query registers early was not needed and was not applied. The
+top carries 1,032 hold cells (release 1.1: 1,097). The routed top is drawn
+in ``doc/images/rce_top_1250_final.png`` (``make image LEVEL=rce_top
+GRADE=_1250 BUILD=build/grade1250 IMAGE_STAGE=final``).
 
 Sign-off
 --------
@@ -117,9 +126,9 @@ grade's bank views and the bank's run of grade-bank-2:
    * - query inputs, setup at SS and hold at FF
      - not read
      - 11.6 ps, 17.0 ps
-   * - port registers from the top's mean
+   * - port registers from the top's mean, worst corner
      - 14.2 ps (of 42)
-     - 10.9 ps (of 40)
+     - 11.1 ps (of 40)
    * - static drop, worst rail, top share
      - 2.21%
      - 2.32% (2.75% with the bank's 0.43%)

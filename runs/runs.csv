@@ -46,5 +46,7 @@ grade-top-2,rce_top,final layout,-27.4,-89.8,6.9,,,,scan port budgets against th
 grade-top-3,rce_top,final layout,20.8,0.0,-1.7,,,,full adder barred; query inputs 23.3 ps setup at SS and -2.2 ps hold at FF
 grade-top-4,rce_top,final layout,6.7,0.0,7.9,,,2606.8,hold repair keeps 10 ps of setup; routed repair stage; query inputs 6.6 / 8.6 ps
 grade-flat-1,both,flat timing of grade-top-4 and grade-bank-2,-1.1,,6.9,,,,query input at SS; banks' means 5 to 11 ps after the top's; no delay outside a budget
-grade-top-5,rce_top,final layout,11.8,0.0,7.8,,,2612.2,tree held to 10 ps of skew; query inputs 11.6 / 17.0 ps; 1032 hold cells
+grade-top-5,rce_top,sign-off PASS,12.5,0.0,7.7,0,0,2612.2,tree held to 10 ps of skew; flow's own 11.8 / 7.8 ps; query inputs 11.6 / 17.0 ps; 1032 hold cells; 191.0 mW; drop 2.32%
+grade-rebuild-1,both,grade bank and top to GDS again at four threads in another folder,,,,,,,same final DEF of both levels and same bank views as the signed-off build
+release-check-1,both,releases 1.0 and 1.1 rebuilt with the grade's script changes,,,,,,,commit c3052d8 working tree; final DEFs of rce_bank rce_top and the ECO bank and top equal those of run release-2
 grade-flat-2,both,flat timing of the signed-off grade levels,3.4,0.0,6.9,,,,least bank port slack 167.7 / 46.3 ps; no budget changed

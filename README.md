@@ -1,16 +1,20 @@
 # Rate control engine
 
 The rate control engine of an 800 Gb/s NIC port turns switch feedback into a
-transmit rate for each of 1,024 flows and paces the transmit scheduler against
-those rates. Four identical hardened bank partitions (`rce_bank`, 256 flows
-each) sit under one top level (`rce_top`) that normalizes feedback, reads class
-parameters and queues events to the banks. It is built in ASAP7 for a core
-clock of 1.19 GHz (0.840 ns), and in a second speed grade for 1.25 GHz
-(0.800 ns), with 29 register-file and SRAM macros.
+transmit rate for each of 1,024 flows and paces the transmit scheduler
+against those rates. Four identical hardened bank partitions (`rce_bank`,
+256 flows each) sit under one top level (`rce_top`) that normalizes
+feedback, reads class parameters and queues events to the banks. It is built
+in ASAP7 for a core clock of 1.19 GHz (0.840 ns), and in a second speed
+grade for 1.25 GHz (0.800 ns), with 29 register-file and SRAM macros.
 
 ![routed top level](doc/images/rce_top_final.png)
 
-The routed top of run top-signoff-4 (commit 81f1d4a), drawn by `make image LEVEL=rce_top IMAGE_STAGE=final` with the supply mesh, wires and fill hidden, shows the four banks in light blue, the class table and the four bank queues in olive, and the standard cells of the west column and the two strips as grey outlines.
+The routed top of run top-signoff-4 (commit 81f1d4a), drawn by `make image
+LEVEL=rce_top IMAGE_STAGE=final` with the supply mesh, wires and fill
+hidden, shows the four banks in light blue, the class table and the four
+bank queues in olive, and the standard cells of the west column and the two
+strips as grey outlines.
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, its review in `doc/design_review.rst`, and chip
@@ -25,10 +29,11 @@ The 1,250 MHz grade is a new layout of both levels from the RTL of release
 configurations `rce_bank_1250` and `rce_top_1250`, build folder
 `build/grade1250`). Its bank gave `SIGNOFF PASS` (run grade-bank-2) and its
 top on that bank's views gave `SIGNOFF PASS` (run grade-top-5), both with
-`--record`; flat timing of the grade's levels meets setup and hold at SS and
-FF in both modes with every bank port within the grade's first budgets, so
+`--record`. Flat timing of the grade's levels meets setup and hold at SS and
+FF in both modes with every bank port within the grade's first budgets, and
 the one rebudget that the grade allows was not used (run grade-flat-2).
-These layouts were built at commit 9f92f0e, and later commits rebuild them unchanged. Release 1.2,
+These layouts were built at commit 9f92f0e, and a rebuild at four threads in
+another folder gave the same final DEFs (run grade-rebuild-1). Release 1.2,
 the grade beside releases 1.0 and 1.1, has no release run yet.
 
 Release 1.1 is commit eb15190. From a clean checkout of it, `make signoff
@@ -44,12 +49,12 @@ in the specification). Its patch and stage are in `eco/`: the RTL of release
 1.0 is patched in a copy, synthesized, and the changed logic is built into
 the routed bank of release 1.0, whose ports, pins, outline, clock tree and
 other cells stay in place (runs eco-bank-1 and eco-top-1, record
-`runs/eco-1.rst`). The ECO bank gave `SIGNOFF PASS` with
-its `[frozen]` table and a power of 38.6 mW against its goal of 39.0 mW, and
-the unchanged top on it gave 181.6 mW against 184 mW. The ECO bank's netlist
-is proved equal to the patched RTL, every run of the release's benches passes
-on the patched RTL, and flat timing of the ECO levels meets setup and hold at
-SS and FF in both modes on the unchanged budgets.
+`runs/eco-1.rst`). The ECO bank gave `SIGNOFF PASS` with its `[frozen]`
+table and a power of 38.6 mW against its goal of 39.0 mW, and the unchanged
+top on it gave 181.6 mW against 184 mW. The ECO bank's netlist is proved
+equal to the patched RTL, every run of the release's benches passes on the
+patched RTL, and flat timing of the ECO levels meets setup and hold at SS
+and FF in both modes on the unchanged budgets.
 
 Release 1.0 is commit 13a92c7. From a clean checkout of it, `make signoff
 SIGNOFF_ARGS=--release` rebuilt both levels to GDS and gave `SIGNOFF PASS`
@@ -60,16 +65,17 @@ model are unchanged since. Layout scripts have changed for the grade, each
 change taking effect only under the grade's settings, and `make signoff`
 checks that the final layouts of release 1.0 and of ECO 1 equal those of run
 release-2 (`runs/release-2.layouts.sha256`), which they did in a rebuild at
-commit c3052d8. A checkout of 13a92c7 builds release 1.0 alone.
+commit c3052d8 (run release-check-1). A checkout of 13a92c7 builds release
+1.0 alone.
 
 Both levels of release 1.0 are routed to GDS from the frozen RTL (commit
 e96226c) and signed off on the one set of bank port budgets, after its
 single rebudget from the flat timing of the routed levels: the bank with
-`SIGNOFF PASS` in run bank-signoff-4 (commit 43bfc92), the top on that bank's
-views with `SIGNOFF PASS` in run top-signoff-4 (commit 81f1d4a, layouts
-rebuilt identical at c9792a7). Flat timing of both levels meets setup and
-hold at SS and FF in both modes, with every bank port within its budget at
-every instance (run rebudget-1).
+`SIGNOFF PASS` in run bank-signoff-4 (commit 43bfc92), the top on that
+bank's views with `SIGNOFF PASS` in run top-signoff-4 (commit 81f1d4a,
+layouts rebuilt identical at c9792a7). Flat timing of both levels meets
+setup and hold at SS and FF in both modes, with every bank port within its
+budget at every instance (run rebudget-1).
 
 ![bank of ECO 1](doc/images/rce_bank_eco1.png)
 
@@ -80,7 +86,7 @@ north end.
 Where ECO 1 moved a figure, the table gives that of release 1.1; the other
 figures hold for both releases.
 
-| target | required | release 1.1 | run, commit | 1,250 MHz grade | run |
+| target | required | releases 1.0 and 1.1 | run, commit | 1,250 MHz grade | run |
 | --- | --- | --- | --- | --- | --- |
 | core clock | 1.19 GHz; grade 1.25 GHz | 0.840 ns |  | 0.800 ns |  |
 | event rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a | 1.0000 | grade-top-5 |
@@ -97,7 +103,7 @@ figures hold for both releases.
 | static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.21% (2.63% added) | release-2, eb15190 | bank 0.43%, top 2.32% (2.75% added) | grade-bank-2, grade-top-5 |
 | power at the workload | bank at most 39.0 mW, engine at most 184 mW (ECO 1 goals); grade none | bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW) | release-2, eb15190 | bank 40.5 mW, engine 191.0 mW | grade-bank-2, grade-top-5 |
 | bank means against the top's | within 15 ps | -10.4 to -8.1 ps at SS, -13.3 to -6.7 ps at FF | own checks (make own-checks), c9792a7 | +3.5 to +10.6 ps at SS, +7.3 to +11.7 ps at FF | own checks, grade-top-5 |
-| port registers against their level's mean | within 42 ps; grade 40 ps | bank 3.4 ps, top 14.2 ps | bank-signoff-4, top-signoff-4 | bank 3.3 ps, top 10.9 ps | grade-bank-2, grade-top-5 |
+| port registers against their level's mean | within 42 ps; grade 40 ps | bank 3.4 ps, top 14.2 ps | bank-signoff-4, top-signoff-4 | bank 3.4 ps, top 11.1 ps | grade-bank-2, grade-top-5 |
 | SLVT share | at most 35% | bank 10.6%, top 7.2% | own checks (make own-checks), c9792a7 | bank 8.6%, top 9.1% | own checks, grade-top-5 |
 | bank outline | 1:2, 54% at RTL freeze | 57.888 x 113.940 um die (6,595.8 um2), 54.3% at floorplan, 59.6% routed | bank-signoff-4 | same outline, 62.3% routed | grade-bank-2 |
 | top outline | about 2.4:1, channels at most 12 um | 335.664 x 139.860 um (46,946 um2), channels 10.8 um, 65.2% | top-signoff-4 | same outline and channels, 65.5% | grade-top-5 |
@@ -107,23 +113,27 @@ figures hold for both releases.
 | mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20 (release 1.0: bank 28 and 19, top 29 and 19) | mutants-2, mutants-1 | bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | grade-bank-2, grade-top-5 |
 | hold cells at the top |  | 382 behind the inputs (was 802), of 1,097 in all | top-hold-1, 81f1d4a | 1,032 in all | grade-top-5 |
 
-Paths through the memories and the memories' power rest on typical-only views
-and stated figures, so those figures are estimates. The flow's extraction is
-one set of RC rules for every corner, as the kit gives. The top is signed off
-against the bank's Liberty views, which a `[[rebuilt]]` entry holds to the
-bank's layout; flat timing is the project's own check.
+Paths through the memories and the memories' power rest on typical-only
+views and stated figures, so those figures are estimates. The flow's
+extraction is one set of RC rules for every corner, as the kit gives. The
+top is signed off against the bank's Liberty views, which a `[[rebuilt]]`
+entry holds to the bank's layout; flat timing is the project's own check.
 
 Open:
 
 - four mutants of the ECO bank in the scrubber and its read enables, and two
-  of the cadence in the top's draw, which no full-width bench run can see and
-  the reduced-width scrubber test catches; two more in the top's draw (a
+  of the cadence in the top's draw, which no full-width bench run can see
+  and the reduced-width scrubber test catches; two more in the top's draw (a
   clock gate's test enable, and a register of the event pipeline loaded in
   every cycle) were not run by hand (`runs/mutants-2.rst`); and two top
   mutants of release 1.0 that change no output (`runs/mutants-1.rst`);
-- the grade's bank has the same three scrubber survivors as the ECO bank
-  (27 of 30 and 19 of 20 caught), which the reduced-width scrubber test
-  catches and sign-off does not run; the grade's top has the survivors of the ECO top's draw (a clock gate's test enable stuck at 1, two of the scrubber's owed flags, and the event buffer's issue stuck at 1 in u_bank2), of which the scrubber's are caught by the reduced-width scrubber test and the other two were not run by hand;
+- the grade's bank has the same three scrubber survivors as the ECO bank (27
+  of 30 and 19 of 20 caught), which the reduced-width scrubber test catches
+  and sign-off does not run; the grade's top has the survivors of the ECO
+  top's draw (a clock gate's test enable stuck at 1, two of the scrubber's
+  owed flags, and the event buffer's issue stuck at 1 in u_bank2), of which
+  the scrubber's are caught by the reduced-width scrubber test and the other
+  two were not run by hand;
 - the DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
   top's 476 in the sign-off runs of releases 1.0 and 1.1, and 36 of 72 and
   96 of 476 of the grade's; two more draws (`--seed 2` and `--seed 3`)
@@ -132,8 +142,8 @@ Open:
 - sign-off's comparison of the bank's RTL and netlist rests on random
   simulation for 71 of its 9,717 compare points (the pacing pipeline's high
   product), in release 1.0, in ECO 1 and in the grade, though its
-  equivalence check and the project's own proofs of the placed bank, the
-  ECO bank and the grade's placed and final bank pass;
+  equivalence check and the project's own proofs of the placed bank, the ECO
+  bank and the grade's placed and final bank pass;
 - the grade's flat setup at SS is 3.4 ps, on the query inputs, whose
   reference mean moves 5 to 11 ps later when the banks' registers are
   counted; the top alone gives them 11.6 ps;
@@ -143,9 +153,9 @@ Open:
 
 ## Building
 
-The flow needs the tools in `tools/README.rst`, which also says which tool runs
-each step, and the installed sign-off command, `signoff`, which judges every
-level. `build/` holds every result.
+The flow needs the tools in `tools/README.rst`, which also says which tool
+runs each step, and the installed sign-off command, `signoff`, which judges
+every level. `build/` holds every result.
 
 | command | result |
 |---|---|
@@ -170,23 +180,23 @@ level. `build/` holds every result.
 | `make image LEVEL=... IMAGE_STAGE=final` | a layout picture in `doc/images/` |
 | `tests/scrubber/run.sh` | the scrubber test of release 1.0 at reduced counter widths |
 
-The test command is `make ci`. It runs the bench, coverage, mutants and design
-checks of both levels through `signoff`, the bank's flow to placement with its
-checks, the floorplan check's negative case, equivalence of the placed bank,
-sign-off's early run at both levels, the design and bench checks of the two
-ECO configurations, the patched scrubber test with its failing case on the
-release 1.0 scrubber, the ECO patch generation, the design and bench checks
-of the two grade configurations, and the grade's bank through placement with
-the equivalence of its placed netlist and sign-off's early run, and closes
-with the count of passed and failed steps (21 steps, about 8 minutes). The patch generator needs `z3`, which `.ci/run`
-installs.
+The test command is `make ci`. It runs the bench, coverage, mutants and
+design checks of both levels through `signoff`, the bank's flow to placement
+with its checks, the floorplan check's negative case, equivalence of the
+placed bank, sign-off's early run at both levels, the design and bench
+checks of the two ECO configurations, the patched scrubber test with its
+failing case on the release 1.0 scrubber, the ECO patch generation, the
+design and bench checks of the two grade configurations, and the grade's
+bank through placement with the equivalence of its placed netlist and
+sign-off's early run, and closes with the count of passed and failed steps
+(21 steps). The patch generator needs `z3`, which `.ci/run` installs.
 
 ## Records
 
 `runs/runs.csv` lists every run with the stage it reached, its slack, hold,
-overflow, DRC count and area. A short record in `runs/` explains each run that
-decided something, with excerpts of the sign-off reports.
+overflow, DRC count and area. A short record in `runs/` explains each run
+that decided something, with excerpts of the sign-off reports.
 `runs/signoff.csv` holds the recorded figures of the six signed-off
-configurations. `runs/release-2.layouts.sha256` holds the hashes of the final
-layouts of run release-2, which `make signoff` holds the rebuilt releases
-to.
+configurations. `runs/release-2.layouts.sha256` holds the hashes of the
+final layouts of run release-2, which `make signoff` holds the rebuilt
+releases to.
