@@ -9,7 +9,7 @@ grade: grade-bank grade-views grade-top
 grade-bank: eco-source
 	$(grade_make) gds LEVEL=rce_bank
 
-# the bank's abstract and timing views, one session a corner, and the committed copies in views/rce_bank_1250
+# the bank's abstract and timing views, one session a corner
 grade-views:
 	$(grade_make) bank-abstract
 

@@ -1,5 +1,3 @@
-# closure settings of the 1,250 MHz grade, read by the stage scripts
-
 # bank core of the frozen outline, 57.888 x 113.940 um less the 1.08 um margin
 export BANK_CORE_SIZE := 55.728 111.780
 
@@ -7,9 +5,9 @@ export BANK_CORE_SIZE := 55.728 111.780
 # sums are built of majority and exclusive-or cells.
 GRADE_DONT_USE := FAx1_ASAP7*
 
-# The query inputs keep 20 to 25 ps of setup at SS and miss hold at FF by about 2 ps, and hold repair
-# that keeps 20 ps of setup can add no delay there. With 10 ps kept it can.
+# The query inputs had 20 to 25 ps of setup at SS and missed hold at FF by about 2 ps, and hold repair
+# that kept 20 ps of setup could add no delay there. With 10 ps kept it can.
 export HOLD_SETUP_MARGIN := 10
 
-# the top's last setup misses are repaired on its routed database before fill
+# routed repair of the top before fill
 ROUTED_ECO_TCL_rce_top := flow/top/eco.tcl
