@@ -2215,7 +2215,11 @@ Each bank's scan chains run straight to the top's scan ports, so the far end
 of a scan port's path is the top's port, with the top's port delay of 160 ps
 (a fifth of the period) and 0 ps in place of a register's clock to output or
 setup. The first set took a top register there, which leaves the top no time
-at all at 800 ps. It is the same method with the right far end.
+at all at 800 ps. The grade's first builds of both levels took the scan
+ports at 130 ps in that way, and the top then missed those paths by 78.8 ps
+at its clock tree stage (run record Grade top sign-off). The scan budgets
+were derived again as above before any flat run, by the same method with the
+right far end, so this is no rebudget.
 
 An input budget leaves the bank the rest of the 775 ps that the period leaves
 after the setup uncertainty. The configuration inputs leave the least,

@@ -758,8 +758,11 @@ given above. So are the outlines, the pin edges, the routing layers and the
 shares of the static drop. The figures above that come from a layout (pin
 positions, insertion delays, chain lengths, drops and power) are those of
 release 1.1. The grade keeps the pin positions of release 1.1. Its power is
-given below, and its other layout figures are in the run records Grade bank
-sign-off and Grade top sign-off.
+given below. Its mean clock insertion delays, from the top's clock pin, are
+265.1 ps at SS and 156.5 ps at FF at the top's registers, and 120.8 to
+121.3 ps at SS and 71.2 to 71.5 ps at FF inside each bank from the bank's
+clock pin (``make own-checks`` on the grade's layouts). Its other layout
+figures are in the run records Grade bank sign-off and Grade top sign-off.
 
 Clocks and external delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -803,11 +806,11 @@ zero.
        ``ring_out_valid``, ``ring_out_data``
      - 2 ns
      - 2 ns
-   * - test controller, functional mode
+   * - test controller, ``core_clk`` chains, functional mode
      - ``scan_en``, and ``scan_in`` and ``scan_out`` of chains 0 to 18
      - 168 ps
      - 160 ps
-   * - test controller, functional mode
+   * - test controller, ``ring_clk`` chain, functional mode
      - ``scan_in[19]``, ``scan_out[19]``
      - 1 ns
      - 1 ns

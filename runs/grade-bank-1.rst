@@ -17,9 +17,12 @@ yet:
             error run: runs/signoff.csv has no row for rce_bank_1250: run once with --record, and commit it
     figures: synth_cells=12221 power_mw=40.199 period_ns=0.8 setup_slack_ns=0.024833 hold_slack_ns=0.007147
 
-The bank was then rebuilt with the grade's final settings: synthesis at high
-effort with the full adder barred, and the scan port budgets against the
-top's scan ports. It signed off with ``--record``:
+The bank was then rebuilt with the grade's final settings: the longer synthesis
+search with the full adder barred, and the scan port budgets against the
+top's scan ports. A first sign-off of this bank was stopped after its
+``[[rebuilt]]`` check failed on committed views of the first build (0 of 4
+items), and the views were copied again. The next signed off with
+``--record``:
 
 .. code-block:: text
 
@@ -62,6 +65,10 @@ top's scan ports. It signed off with ``--record``:
      - 10.6%
      -
      - 8.6%
+   * - cells and macros over the core, routed
+     - 59.6%
+     -
+     - 62.3%
    * - mutants caught
      - 27 of 30, 19 of 20
      -

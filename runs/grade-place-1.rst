@@ -16,7 +16,7 @@ uncertainty, on ideal clocks.
    * - synthesized cells, first build
      - 12,221
      - 11,897
-   * - synthesized cells, high effort and no full adder
+   * - synthesized cells, longer search and no full adder
      - 13,111
      - 13,837
    * - placed cells
@@ -30,8 +30,8 @@ uncertainty, on ideal clocks.
      - +44.6 ps (first build), +33.2 ps (final settings)
 
 Synthesis of the top reported the clock missed by 12 ps on its own estimate
-of the layout and proposed a longer search, which the grade takes (its notes
-are quoted in the tools' README).
+of the layout and proposed a longer search, which the grade takes (Tools,
+The 1,250 MHz grade, quotes its notes).
 
 The bank's worst placed paths before repair were the refill product of the
 pacing pipeline (``p3_elapsed`` to ``p4_middle_product``) and the divider's
@@ -44,7 +44,8 @@ branches of the tree.
 
 Changes taken from these paths:
 
-- synthesis at high effort for the grade (tools), and the full adder barred
+- the longer synthesis search for the grade (Tools, The 1,250 MHz grade),
+  and the full adder barred
   from the grade's synthesis and repair, so that sums are built of majority
   and exclusive-or cells;
 - no useful skew in the bank, whose placed slack after repair was positive;

@@ -1,10 +1,10 @@
 Grade top sign-off
 ==================
 
-The grade's top was built at 0.800 ns five times. Each run took the whole
+The grade's top was built at 0.800 ns six times. Each run took the whole
 flow, synthesis to GDS, in under four minutes on eight threads. The first
 three were built on the views of the first bank (run record Grade bank
-sign-off), the last two on those of the signed-off bank. The fifth was built
+sign-off), the others on those of the signed-off bank. The fifth was built
 in a trial folder and again in ``build/grade1250``, and again at four threads
 in another folder, with the same final DEF each time. The table gives the
 flow's own timing of each run, and sign-off's figures follow below.
@@ -23,7 +23,7 @@ flow's own timing of each run, and sign-off's figures follow below.
      - -31.0 ps
      - not read
    * - grade-top-2
-     - scan port budgets against the top's ports, synthesis at high effort
+     - scan port budgets against the top's ports, the longer synthesis search
      - -52.5 ps, -45.7 ps
      - -27.4 ps
      - +13.4 ps, +24.5 ps
@@ -32,8 +32,13 @@ flow's own timing of each run, and sign-off's figures follow below.
      - -18.9 ps, +1.1 ps
      - +20.8 ps
      - +23.3 ps, -2.2 ps
+   * - grade-top-4a
+     - hold repair keeps 10 ps of setup, new bank views
+     - -33.4 ps, -12.4 ps
+     - -12.1 ps
+     - +11.6 ps, +7.6 ps
    * - grade-top-4
-     - hold repair keeps 10 ps of setup, routed repair stage, new bank views
+     - routed repair stage
      - -33.4 ps, -12.4 ps
      - +6.7 ps
      - +6.6 ps, +8.6 ps
@@ -62,14 +67,16 @@ The top's own worst path was a hop lane product:
     capture branch                      235.2 after the period
                                         -31.0   slack (VIOLATED)
 
-Synthesis at high effort took 3.6 ps off it. Barring the full adder, whose
+The longer synthesis search took 3.6 ps off it. Barring the full adder, whose
 carry output drove at 75 to 82 ps of slew in the ripple, took the final
 setup to +20.8 ps.
 
 That run then missed hold at FF on the query inputs by 2.2 ps with 23.3 ps
 of setup at SS, because hold repair kept 20 ps of setup and could add no
-delay. With 10 ps kept, the next build met both, but the routed top missed
-setup on its extracted wires with the budget arcs, so a stage was added that
+delay. With 10 ps kept, the next build, on the signed-off bank's views, met
+both, but its routed top missed setup by 12.1 ps at SS (run grade-top-4a),
+and the same misses showed on its extracted wires with the budget arcs, so
+a stage was added that
 repairs the routed database on extracted wires in rounds, each routed and
 extracted again, before fill (``flow/top/eco.tcl``). On grade-top-4 it took
 that setup from -12.4 ps (TNS -83.3 ps) to -12.2 ps (TNS -28.0 ps), and on
@@ -141,10 +148,19 @@ grade's bank views and the bank's run of grade-bank-2:
    * - mutants caught
      - 29 of 30, 17 of 20
      - 29 of 30, 17 of 20
+   * - SLVT share of the top's cells
+     - 7.2%
+     - 9.1%
+   * - cells and macros over the core
+     - 65.2%
+     - 65.5%
+   * - banks' mean clock arrival against the top's, SS and FF
+     - -10.4 to -8.1 ps, -13.3 to -6.7 ps
+     - +3.5 to +10.6 ps, +7.3 to +11.7 ps
 
 The engine's power is that of the top's workload at 0.800 ns with each bank
 at its own run's power, and the memories' figures of the specification, so
-it is an estimate; the top's own share is the engine less four banks. The
+it is an estimate. The top's own share is the engine less four banks. The
 survivors are those of the ECO top's draw: a clock gate's test enable stuck
 at 1, two of the scrubber's owed flags, which the reduced-width scrubber test
 catches, and the event buffer's ``issue`` stuck at 1 in ``u_bank2``, which

@@ -40,10 +40,12 @@ eco-top-1,rce_top,sign-off on the ECO bank,16.9,0.0,6.9,0,0,2453.8,commit 95ee0b
 release-2,both,make signoff --release from a clean checkout,16.9,0.0,6.7,0,0,,commit eb15190; release 1.1 = release 1.0 with ECO 1; SIGNOFF PASS with release bars at rce_bank rce_top rce_bank_eco rce_top_eco; 24 steps passed 0 failed; flat 19.2 / 6.8 ps
 grade-place-1,both,synthesis and placement at 0.800 ns,13.0,0.0,,,,2187.2,bank placed -41.8 ps before repair; top placed 44.6 ps on ideal clocks; 12221 and 11897 cells synthesized
 grade-bank-1,rce_bank,sign-off FAIL (record),24.8,0.0,7.1,0,0,2157.2,first build; no row in runs/signoff.csv yet; 40.2 mW
-grade-bank-2,rce_bank,sign-off PASS,28.0,0.0,6.4,0,0,2259.5,high effort synthesis and no full adder; scan budgets against the top's ports; 40.5 mW; drop 0.43%
+grade-bank-views-1,rce_bank,sign-off stopped (rebuilt),,,,,,,committed views of the first build against the rebuilt bank; 0 of 4 rebuilt items; views copied again
+grade-bank-2,rce_bank,sign-off PASS,28.0,0.0,6.4,0,0,2259.5,longer synthesis search and no full adder; scan budgets against the top's ports; 40.5 mW; drop 0.43%
 grade-top-1,rce_top,final layout,-31.0,-481.3,2.6,,,,first build; banks' scan_out budgets infeasible at the tree (-78.8 ps); hop lane full adder ripple
-grade-top-2,rce_top,final layout,-27.4,-89.8,6.9,,,,scan port budgets against the top's ports; synthesis at high effort
+grade-top-2,rce_top,final layout,-27.4,-89.8,6.9,,,,scan port budgets against the top's ports; longer synthesis search
 grade-top-3,rce_top,final layout,20.8,0.0,-1.7,,,,full adder barred; query inputs 23.3 ps setup at SS and -2.2 ps hold at FF
+grade-top-4a,rce_top,final layout,-12.1,-51.2,6.9,,,,hold repair keeps 10 ps of setup; signed-off bank's views; no routed repair; hop lane products
 grade-top-4,rce_top,final layout,6.7,0.0,7.9,,,2606.8,hold repair keeps 10 ps of setup; routed repair stage; query inputs 6.6 / 8.6 ps
 grade-flat-1,both,flat timing of grade-top-4 and grade-bank-2,-1.1,,6.9,,,,query input at SS; banks' means 5 to 11 ps after the top's; no delay outside a budget
 grade-top-5,rce_top,sign-off PASS,12.5,0.0,7.7,0,0,2612.2,tree held to 10 ps of skew; flow's own 11.8 / 7.8 ps; query inputs 11.6 / 17.0 ps; 1032 hold cells; 191.0 mW; drop 2.32%

@@ -107,8 +107,8 @@ figures hold for both releases.
 | SLVT share | at most 35% | bank 10.6%, top 7.2% | own checks (make own-checks), c9792a7 | bank 8.6%, top 9.1% | own checks, grade-top-5 |
 | bank outline | 1:2, 54% at RTL freeze | 57.888 x 113.940 um die (6,595.8 um2), 54.3% at floorplan, 59.6% routed | bank-signoff-4 | same outline, 62.3% routed | grade-bank-2 |
 | top outline | about 2.4:1, channels at most 12 um | 335.664 x 139.860 um (46,946 um2), channels 10.8 um, 65.2% | top-signoff-4 | same outline and channels, 65.5% | grade-top-5 |
-| bank cells | 21,000 estimated, 28,000 at most | 12,116 synthesized, 13,472 placed | bank-signoff-4 | 13,111 synthesized, 15,026 placed | grade-bank-2 |
-| top cells of its own | 15,000 estimated, 30,000 at most | 11,705 synthesized, 16,910 placed | top-signoff-4 | 13,837 synthesized, 18,382 placed | grade-top-5 |
+| bank cells | 21,000 estimated, 28,000 at most | 12,136 synthesized, 13,530 placed (release 1.0: 12,116 and 13,472) | release-2, eb15190 (release 1.0: bank-signoff-4) | 13,111 synthesized, 15,026 placed | grade-bank-2 |
+| top cells of its own | 15,000 estimated, 30,000 at most | 11,705 synthesized, 16,910 placed | release-2, eb15190 (same layout as top-signoff-4) | 13,837 synthesized, 18,382 placed | grade-top-5 |
 | coverage, lines and branches | 90% | bank 99.3% and 99.2%, top 99.2% and 98.7% | bank-signoff-4, top-signoff-4 | bank 99.3% and 99.2%, top 99.2% and 98.7% | grade-bank-2, grade-top-5 |
 | mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20 (release 1.0: bank 28 and 19, top 29 and 19) | mutants-2, mutants-1 | bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | grade-bank-2, grade-top-5 |
 | hold cells at the top |  | 382 behind the inputs (was 802), of 1,097 in all | top-hold-1, 81f1d4a | 1,032 in all | grade-top-5 |
@@ -127,13 +127,14 @@ Open:
   clock gate's test enable, and a register of the event pipeline loaded in
   every cycle) were not run by hand (`runs/mutants-2.rst`); and two top
   mutants of release 1.0 that change no output (`runs/mutants-1.rst`);
-- the grade's bank has the same three scrubber survivors as the ECO bank (27
-  of 30 and 19 of 20 caught), which the reduced-width scrubber test catches
-  and sign-off does not run; the grade's top has the survivors of the ECO
-  top's draw (a clock gate's test enable stuck at 1, two of the scrubber's
-  owed flags, and the event buffer's issue stuck at 1 in u_bank2), of which
-  the scrubber's are caught by the reduced-width scrubber test and the other
-  two were not run by hand;
+- the grade's bank has the same three scrubber survivors as the ECO bank
+  (27 of 30 and 19 of 20 caught), which the reduced-width scrubber test
+  catches and sign-off does not run;
+- the grade's top has the survivors of the ECO top's draw, the same
+  mutants on the same RTL (`runs/mutants-2.rst`). The reduced-width
+  scrubber test catches the scrubber's two, and the other two (a clock
+  gate's test enable stuck at 1, and the event buffer's `issue` stuck at 1
+  in `u_bank2`) were not run by hand;
 - the DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
   top's 476 in the sign-off runs of releases 1.0 and 1.1, and 36 of 72 and
   96 of 476 of the grade's; two more draws (`--seed 2` and `--seed 3`)
@@ -144,9 +145,10 @@ Open:
   product), in release 1.0, in ECO 1 and in the grade, though its
   equivalence check and the project's own proofs of the placed bank, the ECO
   bank and the grade's placed and final bank pass;
-- the grade's flat setup at SS is 3.4 ps, on the query inputs, whose
-  reference mean moves 5 to 11 ps later when the banks' registers are
-  counted; the top alone gives them 11.6 ps;
+- the grade's flat setup at SS is 3.4 ps, on the query inputs. Flat, the
+  mean that their input delays count from takes in the banks' registers,
+  whose means lie 3.5 to 10.6 ps after the top's at SS, and the top alone
+  gives these inputs 11.6 ps;
 - the scrubber's protection against a wrapped count at full width (2^32
   cycles) rests on the specification's derivation and the scrubber test at
   reduced widths, and no run reaches it.
