@@ -23,25 +23,31 @@ integration in `doc/integration.rst`. Port budgets and their record are in
 
 ## Status
 
+Release 1.2 is commit c4a7f10. From a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` rebuilt releases 1.0 and 1.1 with final layouts
+equal to those of run release-2, built the 1,250 MHz grade, and gave
+`SIGNOFF PASS` with the release bars on all six configurations (`rce_bank`,
+`rce_top`, `rce_bank_eco`, `rce_top_eco`, `rce_bank_1250`, `rce_top_1250`).
+Every own check passed (40 steps, 0 failed) and the hand-off views of both
+grades were written, with nothing pending (run release-3, 51 minutes). Later
+commits add records and documents only.
+
 The 1,250 MHz grade is a new layout of both levels from the RTL of release
 1.1, closed at 0.800 ns with constraints, settings and views of its own
 (`constraints/*_1250.*.sdc`, `flow/settings_1250.mk`, `views/rce_bank_1250`,
 configurations `rce_bank_1250` and `rce_top_1250`, build folder
-`build/grade1250`). Its bank gave `SIGNOFF PASS` (run grade-bank-2) and its
-top on that bank's views gave `SIGNOFF PASS` (run grade-top-5), both with
-`--record`. Flat timing of the grade's levels meets setup and hold at SS and
-FF in both modes with every bank port within the grade's first budgets, and
-the one rebudget that the grade allows was not used (run grade-flat-2).
-These layouts were built at commit 9f92f0e, and a rebuild at four threads in
-another folder gave the same final DEFs (run grade-rebuild-1). Release 1.2,
-the grade beside releases 1.0 and 1.1, has no release run yet.
+`build/grade1250`). Its bank signed off in run grade-bank-2 and its top on
+that bank's views in run grade-top-5. Flat timing of the grade's levels meets
+setup and hold at SS and FF in both modes with every bank port within the
+grade's first budgets, and the one rebudget that the grade allows was not
+used (run grade-flat-2). The release run rebuilt the grade's layouts with the
+same final DEFs (`runs/release-3.layouts.sha256`).
 
 Release 1.1 is commit eb15190. From a clean checkout of it, `make signoff
 SIGNOFF_ARGS=--release` rebuilt release 1.0 at both levels, applied ECO 1,
-and gave `SIGNOFF PASS` with the release bars on all four configurations
-(`rce_bank`, `rce_top`, `rce_bank_eco`, `rce_top_eco`); every own check
-passed (24 steps, 0 failed) and the hand-off views of release 1.1 were
-written, with nothing pending (run release-2, 60 minutes).
+and gave `SIGNOFF PASS` with the release bars on all four configurations.
+Every own check passed (24 steps, 0 failed) and the hand-off views of
+release 1.1 were written, with nothing pending (run release-2, 60 minutes).
 
 Release 1.1 is release 1.0 with ECO 1, which has the bank's scrubber read
 each pacing array once in 2^17 cycles in place of every free cycle (Scrubber
@@ -65,7 +71,7 @@ model are unchanged since. Layout scripts have changed for the grade, each
 change taking effect only under the grade's settings, and `make signoff`
 checks that the final layouts of release 1.0 and of ECO 1 equal those of run
 release-2 (`runs/release-2.layouts.sha256`), which they did in a rebuild at
-commit c3052d8 (run release-check-1). A checkout of 13a92c7 builds release
+commit c3052d8 (run release-check-1) and in run release-3. A checkout of 13a92c7 builds release
 1.0 alone.
 
 Both levels of release 1.0 are routed to GDS from the frozen RTL (commit
