@@ -87,6 +87,15 @@ The grade's final DEFs in this run equal those of the grade's own runs
 the hashes of all six final layouts of this run. Later commits add records
 and documents only.
 
+The layout check fails on a changed layout. With a copy of the release top's
+final DEF that differs by one space at the end of its fifth line, and the
+other three from this run, it gave:
+
+.. code-block:: text
+
+    build/rce_top/final.def: FAILED
+    sha256sum: WARNING: 1 computed checksum did NOT match
+
 The DRC deck again took a draw of windows: 36 of the bank's 72 and 96 of the
 top's 476 at each level, and the windows that it did not take were not run
 in this run.
