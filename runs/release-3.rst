@@ -97,5 +97,7 @@ other three from this run, it gave:
     sha256sum: WARNING: 1 computed checksum did NOT match
 
 The DRC deck again took a draw of windows: 36 of the bank's 72 and 96 of the
-top's 476 at each level, and the windows that it did not take were not run
-in this run.
+top's 476 at each level. Two more draws on the grade's layouts, ``signoff run
+signoff/rce_bank_1250.toml --only drc --seed 2`` and ``--seed 3`` and the
+same at the top, passed at both levels (run grade-drc-seeds-1). The windows
+that no draw took were not run.

@@ -53,3 +53,4 @@ grade-rebuild-1,both,grade bank and top to GDS again at four threads in another 
 release-check-1,both,releases 1.0 and 1.1 rebuilt with the grade's script changes,,,,,,,commit c3052d8 working tree; final DEFs of rce_bank rce_top and the ECO bank and top equal those of run release-2
 grade-flat-2,both,flat timing of the signed-off grade levels,3.4,0.0,6.9,,,,least bank port slack 167.7 / 46.3 ps; no budget changed
 release-3,all,make signoff --release from a clean checkout,12.5,0.0,6.4,0,0,,commit c4a7f10; release 1.2 = release 1.1 and the 1250 MHz grade; SIGNOFF PASS with release bars on all six configurations; layouts of 1.0 and 1.1 equal release-2; 40 steps passed 0 failed; grade flat 3.4 / 6.9 ps
+grade-drc-seeds-1,both,DRC on two more draws of windows of the grade,,,,,0,,layouts of c4a7f10 (release-3 hashes); --seed 2 and --seed 3 passed at rce_bank_1250 (36 of 72 windows each) and rce_top_1250 (96 of 476 each)

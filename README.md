@@ -142,9 +142,9 @@ Open:
   gate's test enable stuck at 1, and the event buffer's `issue` stuck at 1
   in `u_bank2`) were not run by hand;
 - the DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
-  top's 476 in the sign-off runs of releases 1.0 and 1.1, and 36 of 72 and
-  96 of 476 of the grade's; two more draws (`--seed 2` and `--seed 3`)
-  passed at both levels of release 1.0, and the windows that no draw took
+  top's 476 in each sign-off run; two more draws (`--seed 2` and `--seed
+  3`) passed at both levels of release 1.0 and of the grade (runs
+  drc-seeds-1 and grade-drc-seeds-1), and the windows that no draw took
   were not run;
 - sign-off's comparison of the bank's RTL and netlist rests on random
   simulation for 71 of its 9,717 compare points (the pacing pipeline's high
