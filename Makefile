@@ -491,3 +491,5 @@ compare-sdc:
 
 include eco/eco.mk
 include flow/grade.mk
+
+include f2048/f2048.mk

@@ -93,8 +93,11 @@ for {set bank 1} {$bank < 4} {incr bank} {
 create_blockage -region "[expr {$bank_x(3) + $bank_width}] $south_strip $die_width [expr {$south_strip + $bank_height}]" -soft
 create_blockage -region "[expr {$queue_x + $queue_width}] $south_strip $bank_x(0) [expr {$south_strip + $bank_height}]" -soft
 
-# pins by interface
+# pins by interface, the pacing pins at the middle of the die or, where the settings ask, of the bank row
 set middle [expr {$die_width / 2}]
+if {[info exists ::env(PACING_OVER_BANKS)]} {
+  set middle [expr {($bank_x(0) + $bank_x(3) + $bank_width) / 2}]
+}
 set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*] fb_ready}] \
   -region left:2-[expr {$class_y - 2}]
 set_io_pin_constraint -pin_names [get_ports {pq_* pa_*}] \

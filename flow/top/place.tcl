@@ -3,7 +3,7 @@ source flow/open.tcl
 set_thread_count $::env(THREADS)
 
 # ring node and configuration registers by the ring pins, pacing
-# registers at the middle of the north edge
+# registers at the middle of the north edge, or over the middle of the bank row
 # The regions are made here and not in the floorplan, because the scan swap
 # makes new flops that would leave their groups.
 set die [$block getDieArea]
@@ -11,6 +11,10 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set middle [expr {$die_width / 2}]
 set bank_box [[$block findInst u_bank0] getBBox]
+if {[info exists ::env(PACING_OVER_BANKS)]} {
+  set east_box [[$block findInst u_bank3] getBBox]
+  set middle [expr {[ord::dbu_to_microns [expr {[$bank_box xMin] + [$east_box xMax]}]] / 2.0}]
+}
 set south_strip [ord::dbu_to_microns [$bank_box yMin]]
 set north_strip [expr {$die_height - [ord::dbu_to_microns [$bank_box yMax]]}]
 set queue_x $die_width
