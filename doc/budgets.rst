@@ -2911,3 +2911,181 @@ least setup slack at a bank port was 167.7 ps (``bank_ready`` at
 
 .. end of generated table
 
+
+Bank ports of the derivative of 2,048 flows
+-------------------------------------------
+
+The derivative of 2,048 flows (``FLOWS_PER_BANK`` = 512) lays out both levels
+again with a larger bank, so its banks have a port budget set of their own,
+given in ``constraints/rce_bank_f2048.func.sdc`` and ``rce_bank_f2048.shift.sdc``.
+It runs at the release clock of 840 ps. The release's set and the grade's set
+above do not apply to it, and it does not change them.
+
+The first budgets follow the method of the release's first set (see Bank
+ports), with the figures of the register, the wire and the merge of that set.
+The period and the 42 ps limit on the port registers are those of the
+release, so the skew term is 57 ps. Only the distances are new. They are
+taken from the derivative's first floorplans, and each result is rounded
+outwards to 5 ps.
+
+Floorplan
+~~~~~~~~~
+
+The bank die is 67.608 x 133.380 um. The bank's south pins (events, reset,
+credit, status and scan) lie between x = 25.2 and 42.1 um of its south edge.
+On the north edge the configuration pins lie from 25.2 to 29.8 um, the query
+pins (``pq_*``) from 29.9 to 36.1 um, and the answer pins (``pa_*`` and
+``scrub_hold``) from 37.8 to 41.4 um.
+
+The top is 382.320 x 159.300 um, with a south strip of 14.04 um, a north strip
+of 11.88 um and a west column of 77.328 um. The banks stand in one row at
+x = 77.328, 155.712, 234.144 and 312.576 um with 10.8 um channels.
+``u_bank0`` and ``u_bank1`` are placed R0, and ``u_bank2`` and ``u_bank3``
+are mirrored (MY), so the pacing pins of every bank face the middle of the
+row. The top's registers are taken at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - top register or port
+     - position
+   * - events, reset, credit
+     - event, reset and credit registers of each bank
+     - south strip beside the bank, as in the release
+   * - scan
+     - top's scan port of each chain
+     - south edge, under its bank
+   * - pacing query and answer, ``scrub_hold``
+     - query register T1q, answer register, ``pq_ready``
+     - middle of the bank row and of the north strip (228.756, 153.36 um)
+   * - configuration, ``bank_ready``
+     - configuration and status registers
+     - north edge of the south-west corner region (35, 35 um)
+
+The query and answer registers sit over the middle of the bank row rather
+than at the middle of the die, so the outer banks' pacing pins lie 110 to
+122 um away along the strip on either side, and the inner banks' 32 to 43 um.
+The scan ports
+of a bank are held to its width less 2 um at each end, so a port can lie up
+to 40 um along the edge from its bank pin, across the 14.04 um strip.
+
+Distances
+~~~~~~~~~
+
+Distances are Manhattan, from the top register or port to the bank pin,
+rounded to 5 um, up for the farthest pin and down for the nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - farthest pin
+     - nearest pin
+   * - events, reset, credit
+     - 40 um
+     - 5 um
+   * - scan
+     - 55 um
+     - 10 um
+   * - pacing query
+     - 130 um (``u_bank0``, ``u_bank3``)
+     - 40 um (``u_bank1``, ``u_bank2``)
+   * - pacing answer, ``scrub_hold``
+     - 120 um (``u_bank0``, ``u_bank3``)
+     - 35 um (``u_bank1``, ``u_bank2``)
+   * - configuration
+     - 435 um (``u_bank3``)
+     - 175 um (``u_bank0``)
+   * - ``bank_ready``
+     - 340 um (``u_bank3``, status)
+     - 90 um (``u_bank0``, status)
+
+The event registers stand beside their bank in a south strip of the
+release's height, and the event pins span 14 um of the bank's edge, so the
+release's planned distances hold. The 290 um crossing of the event buses lies
+between the two registers of the event link, inside the top. For
+``bank_ready`` the status register in the south-west corner is both the
+farthest and the nearest end, because ``pq_ready`` lies 263 um from the outer
+banks and 184 um from the inner ones.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - max (ps)
+     - min (ps)
+     - derivation
+   * - ``core_rst_n``, ``ev_valid``, ``ev_data``
+     - 180
+     - -35
+     - max 57 + 1.05 (85 + 0.75 x 40) = 177.8,
+       min -57 + 0.95 (25 + 0.40 x 5) = -31.4
+   * - ``ev_credit``
+     - 130
+     - -60
+     - max 57 + 1.05 (0.75 x 40) + 39 = 127.5,
+       min 0.95 (0.40 x 5) - 3 - 57 = -58.1
+   * - ``scan_in``
+     - 270
+     - -55
+     - max 57 + 168 + 1.05 (0.75 x 55) = 268.3,
+       min -57 + 0 + 0.95 (0.40 x 10) = -53.2
+   * - ``scan_out``
+     - 270
+     - -55
+     - max 57 + 1.05 (0.75 x 55) + 168 = 268.3,
+       min 0.95 (0.40 x 10) - 0 - 57 = -53.2
+   * - ``cfg_line_rate``, ``cfg_max_stage``, ``cfg_burst_cap``
+     - 490
+     - 30
+     - max 57 + 1.05 (85 + 0.75 x 435) = 488.8,
+       min -57 + 0.95 (25 + 0.40 x 175) = 33.3
+   * - ``pq_valid``, ``pq_flow``, ``pq_len``
+     - 250
+     - -20
+     - max 57 + 1.05 (85 + 0.75 x 130) = 248.6,
+       min -57 + 0.95 (25 + 0.40 x 40) = -18.1
+   * - ``pa_valid``, ``pa_grant``, ``pa_rate``, ``scrub_hold``
+     - 225
+     - -40
+     - max 57 + 1.05 (0.75 x 120 + 30) + 39 = 222.0,
+       min 0.95 (0.40 x 35 + 10) - 3 - 57 = -37.2
+   * - ``bank_ready``
+     - 400
+     - -20
+     - max 57 + 1.05 (0.75 x 340 + 30) + 39 = 395.3,
+       min 0.95 (0.40 x 90 + 10) - 3 - 57 = -16.3
+
+The scan ports take the top's scan port as their far end from the start, as
+the grade learned. The top's scan ports are 168 ps outside (a fifth of the
+period), more than a register's 85 ps clock to output, so a budget with a top
+register at the far end would leave the top no time at 840 ps either. The port counts 0 ps in place of a register's clock to output or setup.
+
+An input budget leaves the bank the rest of the 815 ps that the period leaves
+after the setup uncertainty. The configuration inputs leave the least,
+325 ps. In shift mode the same budgets hold against the 10 ns shift clock,
+except the maxima of the scan ports. The top gives those ports 2,000 ps, a
+fifth of the shift period, so both are 2,105 ps
+(57 + 2,000 + 1.05 (0.75 x 55) = 2,100.3). The release's 2,180 and 2,175 ps
+came from its own rebudget and are not carried over.
+
+Budget record of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's budgets may be changed once, from the flat timing of its
+own routed levels (``make flat-timing CHECK_STAGE=final GRADE=_f2048
+BUILD=build/f2048``). The change and the worst flat slack of each port at each
+instance are recorded here, apart from those of the release and the grade.
+No flat run of the derivative's levels has been made yet.
+
+.. generated by scripts/budget_record.py slack f2048-before
+
+.. end of generated table
+
+.. generated by scripts/budget_record.py rebudget f2048
+
+.. end of generated table

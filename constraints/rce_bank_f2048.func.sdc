@@ -1,0 +1,68 @@
+# core clock
+create_clock -name core_clk -period 840 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the register files have a typical view only, so they get twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# events and reset, south edge
+set_input_delay {*}$outside -max 180 [get_ports core_rst_n]
+set_input_delay {*}$outside -min -35 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 180 [get_ports ev_valid]
+set_input_delay {*}$outside -min -35 [get_ports ev_valid]
+set_input_delay {*}$outside -max 180 [get_ports {ev_data[*]}]
+set_input_delay {*}$outside -min -35 [get_ports {ev_data[*]}]
+set_output_delay {*}$outside -max 130 [get_ports ev_credit]
+set_output_delay {*}$outside -min -60 [get_ports ev_credit]
+
+# status, south edge
+set_output_delay {*}$outside -max 400 [get_ports bank_ready]
+set_output_delay {*}$outside -min -20 [get_ports bank_ready]
+
+# scan, south edge
+# The chains run straight to the top's scan ports, so the far end is the port's 168 ps and not a register.
+set_input_delay {*}$outside -max 270 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -55 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 270 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -55 [get_ports {scan_out[*]}]
+
+# configuration, north edge
+set_input_delay {*}$outside -max 490 [get_ports {cfg_line_rate[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {cfg_line_rate[*]}]
+set_input_delay {*}$outside -max 490 [get_ports {cfg_max_stage[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {cfg_max_stage[*]}]
+set_input_delay {*}$outside -max 490 [get_ports {cfg_burst_cap[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {cfg_burst_cap[*]}]
+
+# pacing, north edge
+set_input_delay {*}$outside -max 250 [get_ports pq_valid]
+set_input_delay {*}$outside -min -20 [get_ports pq_valid]
+set_input_delay {*}$outside -max 250 [get_ports {pq_flow[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {pq_flow[*]}]
+set_input_delay {*}$outside -max 250 [get_ports {pq_len[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {pq_len[*]}]
+set_output_delay {*}$outside -max 225 [get_ports pa_valid]
+set_output_delay {*}$outside -min -40 [get_ports pa_valid]
+set_output_delay {*}$outside -max 225 [get_ports pa_grant]
+set_output_delay {*}$outside -min -40 [get_ports pa_grant]
+set_output_delay {*}$outside -max 225 [get_ports {pa_rate[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {pa_rate[*]}]
+set_output_delay {*}$outside -max 225 [get_ports scrub_hold]
+set_output_delay {*}$outside -min -40 [get_ports scrub_hold]
