@@ -32,3 +32,12 @@ f2048-top: f2048-source
 	$(f2048_make) gds LEVEL=rce_top
 
 -include f2048/function.mk
+
+# worst setup slack of the stages that each register file launches, at a stage of a level
+MACRO_PATHS_STAGE ?= place
+.PHONY: macro-paths
+macro-paths:
+	MACRO_PATHS_DB=$(LEVEL_DIR)/$(MACRO_PATHS_STAGE).odb MACRO_PATHS_OUT=$(LEVEL_DIR)/$(MACRO_PATHS_STAGE).macro_paths.txt \
+	  $(call check_layout,$(LEVEL_DIR)/macro_paths.log,scripts/macro_paths.tcl) > /dev/null \
+	  || (tail -20 $(LEVEL_DIR)/macro_paths.log; exit 1)
+	cat $(LEVEL_DIR)/$(MACRO_PATHS_STAGE).macro_paths.txt

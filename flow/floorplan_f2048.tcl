@@ -66,10 +66,13 @@ proc find_macro {pattern} {
 set south_y [expr {ceil($core_bottom / 0.048) * 0.048}]
 set north_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 set middle_y [expr {round(($core_bottom + $core_top - $macro_height) / 2.0 / 0.048) * 0.048}]
+# The inner column stands a whole number of M5 tracks from the outer, so that its pins meet M5
+# tracks as the outer column's do.
+set column_step [expr {round(($macro_width + $channel) / 0.048) * 0.048}]
 set outer_x(0) $core_left
-set inner_x(0) [expr {$core_left + $macro_width + $channel}]
+set inner_x(0) [expr {$core_left + $column_step}]
 set outer_x(1) [expr {$core_right - $macro_width}]
-set inner_x(1) [expr {$core_right - 2 * $macro_width - $channel}]
+set inner_x(1) [expr {$outer_x(1) - $column_step}]
 foreach array {0 1} orientation {MY R0} {
   set placements [list \
     "u_rate_state${array}\[./\].*g_half\\W+0\\W" $inner_x($array) $south_y \
@@ -94,9 +97,10 @@ foreach inst [$block getInsts] {
 }
 foreach array {0 1} {
   set channel_left [expr {min($outer_x($array), $inner_x($array)) + $macro_width}]
+  set channel_right [expr {max($outer_x($array), $inner_x($array))}]
   foreach y [list $south_y $north_y] {
     create_blockage -region [list $channel_left [expr {max($core_bottom, $y - $halo)}] \
-      [expr {$channel_left + $channel}] [expr {min($core_top, $y + $macro_height + $halo)}]]
+      $channel_right [expr {min($core_top, $y + $macro_height + $halo)}]]
   }
 }
 
