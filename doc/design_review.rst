@@ -9,7 +9,9 @@ column states, and no requirement was eased. E1 to E6 come from a review of ECO 
 scrubber's read cadence, against the specification by a reader with no part
 in the change, before the RTL patch was written into ``eco/``. G1 to G6 come
 from a review of the 1,250 MHz grade's plan against the requirements and the
-release's records, by a reader with no part in it.
+release's records, by a reader with no part in it. F1 to F5 come from a
+review of the plan of the derivative of 2,048 flows, and are listed under
+`Derivative of 2,048 flows`_.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,80 @@ release's records, by a reader with no part in it.
        releases 1.0 and 1.1 must rebuild to the same final layouts.
      - the release run of release 1.2, in which releases 1.0 and 1.1 rebuild
        to the same final layouts (run record Release 1.2)
+
+Derivative of 2,048 flows
+-------------------------
+
+One reader with no part in the plan reviewed the derivative's section against
+the requirements, the released sources and the kit's macro views. The reader
+found the outlines of both levels, the macro count, the power estimate, the
+clock gating of each half of a 256-word array, the port distances and the
+RTL's parameterization by the flow count sound, and showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - At 512 flows a bank initializes for 256 cycles, while the top bench
+       requires ``pq_ready`` to rise 128 to 160 cycles after the core reset
+       ends, so every top run fails at cycle 161. The directed tests use
+       flows below 1,024, so bank index bit 8 stays 0, and the upper macro
+       of each pair and the second input of its select are never reached.
+     - serious
+     - The derivative's bench patch takes the window from
+       ``FLOWS_PER_BANK`` / 2 and the size of every flow array from
+       ``FLOWS_PER_BANK``, and its directed tests take flows of 1,024 and
+       above.
+     - the derivative's top bench and coverage, with the toggles of the
+       upper halves (run record Derivative function checks)
+   * - F2
+     - At the scrubber test's widths (13, 6, 5) the cadence exponent falls
+       to 4 at 512 flows (N = 16). A walk can then take 256 x 64 + 16 =
+       16,400 cycles against 8,128 from saturation to the wrap, and in the
+       hold test array 0 falls behind, so the cadence check would stop the
+       run after about ten of its 100 episodes (the reader's estimate, not
+       run). At full width the scrubber is sound at 512 flows.
+     - serious
+     - The derivative runs the test at ``TIME_BITS`` 15 (N = 64, a walk of
+       at most 16,448 cycles within 32,704), and the specification restates
+       the derivation for 256 reads a walk (Derivative of 2,048 flows,
+       Scrubber of the derivative).
+     - the derivative's scrubber test at reduced widths, and its failing
+       case (run record Derivative function checks)
+   * - F3
+     - A macro has all its pins on one 33.6 um edge on M4 and blocks M1 to
+       M4, so one half of each pair is about 10 um further from the logic,
+       about 8 ps on top of the 20 ps of the select. The release bank's
+       24.2 ps of setup slack then leaves a stage launched by a pacing array
+       near -4 ps, and the plan allowed a register only beyond 5% of the
+       period.
+     - minor
+     - The specification budgets 28 ps for the select and the wire, and
+       allows a register after the arrays, reviewed first, for any negative
+       slack left after the layout's levers.
+     - placed timing at SS of the stages that a macro launches (run record
+       Derivative trial at placement), and the sign-off of both levels (run
+       records Derivative bank sign-off, Derivative top sign-off)
+   * - F4
+     - The identifier reads 0x00524345 at every ``FLOWS_PER_BANK``, so
+       software cannot tell a part of 2,048 flows from one of 1,024. On a
+       part of 1,024 flows, feedback for flow 1,029 updates flow 5.
+     - minor
+     - ``id`` gives ``FLOW_BITS`` in bits 31:24 and reads 0x0B524345 in the
+       derivative, as the interface description states (Derivative of 2,048
+       flows, Identifier of the derivative).
+     - a ring read of ``id`` in the derivative's top bench (run record
+       Derivative function checks)
+   * - F5
+     - The plan gave three 128x64 register files in a column as 100.8 um,
+       leaving out the release's 0.48 um gaps, which make it 101.76 um.
+     - minor
+     - Figure corrected. Four in a column would need 135.84 um against the
+       bank's core height of 131.22 um, so four columns are still needed.
+     - none, a document item (Floorplan, Bank of the derivative)

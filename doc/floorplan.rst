@@ -1,5 +1,5 @@
-Top floorplan
-=============
+Floorplan
+=========
 
 The top level ``rce_top`` holds the four bank instances in one row, west to
 east, and wraps its own logic around them in an L. A west column holds the
@@ -266,3 +266,191 @@ scan flops) and 4,634 tap cells. The cells take 2,454 um2, split as follows.
 
 The west column is sized by the aspect ratio and not by its logic, so it is
 less than a quarter full.
+
+Derivative of 2,048 flows
+-------------------------
+
+The derivative's bank holds ten ``fakeregfile_128x64`` in place of the
+release's four 128x64 and two 64x64 register files (specification, Derivative
+of 2,048 flows). Both levels are laid out again. The bank's floorplan is a
+script of its own, ``flow/floorplan_f2048.tcl``, and the top is built by the
+release's script from the derivative's bank abstract.
+
+Bank of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's outline is drawn from its synthesized area, as the release's is:
+cells and macros at 54% utilization and 1:2, the width in steps of four sites
+(0.216 um) and the height in pairs of rows (0.54 um), with a margin of
+1.08 um to the die. The cell area is that of the derivative's first
+synthesis (run record Derivative trial at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - standard cells
+     - 1,816.0 um2
+     - 12,547 cells at synthesis
+   * - macros
+     - 2,809.0 um2
+     - ten register files of 8.36 x 33.6 um
+   * - core
+     - 65.448 x 131.220 um
+     - (1,816.0 + 2,809.0) / 0.54 = 8,565 um2 at 1:2, rounded up
+   * - die
+     - 67.608 x 133.380 um (9,017.6 um2)
+     - core with the margin, against the limit of 9,300 um2
+
+A column of the core's height holds three register files, which take
+3 x 33.6 + 2 x 0.48 = 101.76 um with the release's gaps of 0.48 um. Four
+would need 135.84 um against 131.22 um, so the ten macros stand in four
+columns, two at each side of the core, with the logic between them.
+
+The columns follow the data flow. The event pins are on the south edge and
+the pacing pins on the north edge, as in the release. The rate state arrays,
+which the event pipeline reads and writes, stand at the south end, and the
+pacing arrays at the north end. The rate copy arrays, which the event
+pipeline writes and the pacing pipeline reads, stand in the middle row of the
+outer columns. Array 0 of each pair stands in the west pair of columns and
+array 1 in the east, as in the release. The two halves of a 256-word array
+stand side by side at one height, so that the address, the enables and the
+select reach both at about one distance. The middle of the inner columns is
+left to logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - south row
+     - middle row
+     - north row
+     - orientation
+   * - west, outer
+     - rate state 0, half 1
+     - rate copy 0
+     - pacing 0, half 1
+     - MY
+   * - west, inner
+     - rate state 0, half 0
+     - logic
+     - pacing 0, half 0
+     - MY
+   * - east, inner
+     - rate state 1, half 0
+     - logic
+     - pacing 1, half 0
+     - R0
+   * - east, outer
+     - rate state 1, half 1
+     - rate copy 1
+     - pacing 1, half 1
+     - R0
+
+The outer columns are flush with the west and east core edges. The south row
+stands at the bottom of the core, the north row at its top and the middle row
+at its centre, each on a multiple of 0.048 um, so that the macros' M4 pins lie
+on M4 tracks. Every macro keeps a halo of 2.0 um.
+
+A register file has its 210 signal pins on one long edge, on M4, 0.144 um
+apart (every third M4 track) over 31.8 um of its 33.6 um, and blocks M1 to M4
+over its whole area. MY in the west and R0 in the east turn every pin edge
+toward the centre. The inner column's pins face the logic directly, and so do
+those of the rate copies in the middle row. The pins of the outer column's
+other macros face the back of the inner macro, and their wires cannot pass
+it on M4. M5 runs north to south, so they cross the inner macro on M6, which
+runs east to west at a pitch of 0.064 um, and change layers in the channel
+between the two columns.
+
+Over the inner macro's 33.6 um, M6 has 525 tracks. The bank's M6 supply
+straps (0.288 um wide, in pairs 0.096 um apart every 5.4 um) take 12 of every
+84 with their spacing, which leaves about 450, and the 210 wires use less
+than half of them.
+
+In the channel each wire rises from its pin's M4 track through M5 to a free
+M6 track. The pins and the M6 tracks have different pitches, so most wires
+need a jog on M5 shorter than one M6 pitch, and the jogs of neighbouring pins
+do not overlap. Under an M6 strap pair five or six pins have no M6 track at
+their height, and their jogs of up to 0.8 um to the nearest free tracks above
+and below overlap, each on its own M5 track. With every pin taken in order to
+its nearest free M6 track, no height needs more than six M5 tracks, at any
+position of the straps. The bank's M5 straps (0.12 um wide, in pairs 0.072 um
+apart every 2.7 um) take eight tracks of 0.048 um where a pair crosses the
+channel. A channel under 2.3 um wide meets at most one pair, so the wires
+need 6 + 8 = 14 tracks, or 0.67 um.
+
+The floorplan keeps a channel of 4.32 um (90 tracks) behind each inner macro,
+less 8 nm that bring the inner column onto whole M5 tracks from the outer
+one, and blocks it to cells over the height of the south and north rows. It
+holds the halos of both macros side by side, and with one or two strap pairs
+in it at least 74 tracks remain for jogs that need six.
+
+The south pins (events, clock, reset, credit, status and scan) and the north
+pins (configuration, query and answer) stand between the inner columns, at
+least 1.0 um clear of their halos. The event data is split at the middle of
+the south edge, bits 31:0 west of the clock and reset pins and bits 63:32
+east of them. On the north edge the configuration pins stand west, the query
+pins in the middle 8 um and the answer pins east. The bank's grid is that of
+the release: rails on M1 and M2, M5 straps in pairs every 2.7 um, M6 straps
+every 5.4 um that are the block's supply pins, and the macros' M4 supply pins
+taken from the M5 straps.
+
+Top of the derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the release's arrangement with the larger banks, built by the
+release's floorplan script from the derivative's bank abstract and the two
+strips. The figures below rest on the bank's outline from its first
+synthesis, given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - bank abstract
+     - 67.608 x 133.380 um
+     - the derivative's bank
+   * - south strip
+     - 14.04 um (52 rows)
+     - as in the release
+   * - north strip
+     - 11.88 um (44 rows)
+     - as in the release
+   * - die and core
+     - 382.320 x 159.300 um (60,904 um2)
+     - 590 rows of 7,080 sites, aspect 2.400, against the limit of
+       63,000 um2
+   * - channels
+     - 10.8 um
+     - with each bank origin moved onto the M5 track phase
+   * - east margin
+     - 2.16 um
+     - as in the release
+   * - west column
+     - 77.328 um
+     - 382.320 - 4 x 67.608 - 3 x 10.8 - 2.16
+
+The strip heights are those of the release, because the buses are as wide.
+The south strip carries the same 273 wires. The north strip carries 110 wires
+at its busiest point, beside the pacing registers, one more than in the
+release because the banks' query index has 9 bits, and they need 5.3 um of
+its 11.88 um. The bank's pacing pins lie east of its centre, so ``u_bank0``
+and ``u_bank1`` stand in R0 and ``u_bank2`` and ``u_bank3`` are mirrored, as
+in the release.
+
+In the release, the pacing pins and registers stand at the middle of the
+die. The west column lies on one side of the bank row only, so the middle of
+the die lies west of the middle of the bank row, in the derivative by 37.6 um
+(191.16 against 228.756 um). ``u_bank3`` would then stand much further from
+the pacing registers than ``u_bank0``, and the farthest bank sets the pacing
+budgets. The derivative's settings (``PACING_OVER_BANKS`` in
+``flow/settings_f2048.mk``) put the pacing pins within 24 um of the middle of
+the bank row, and the region of the pacing registers (``u_pacing_port``)
+60 um wide over it in the north strip. The nearest and the farthest banks
+then stand at about one distance on either side (Port budgets, Bank ports of
+the derivative of 2,048 flows). The release's builds do not set it and keep
+their layouts.

@@ -17,7 +17,8 @@ on the single rebudget (run records Bank signed off on the single rebudget,
 Top signed off on the single rebudget), unless another run is named. Power
 and drop are given for each release. Release 1.2 adds a faster grade with
 layouts of its own, and what differs for it is given in Speed grade
-1,250 MHz.
+1,250 MHz. Release 1.3 adds a derivative of 2,048 flows, given in Derivative
+of 2,048 flows.
 
 Pins of rce_top
 ---------------
@@ -886,3 +887,103 @@ the clock, and the goals of release 1.1 are not carried over.
    * - whole engine (``rce_top``)
      - 181.6
      - 191.0
+
+Derivative of 2,048 flows
+-------------------------
+
+Release 1.3 adds a derivative of the block for a port with 2,048 flows, 512
+in each bank. Both levels are laid out again from the RTL of release 1.1 with
+the derivative's patch, at the core clock of release 1.1 (840 ps). The
+clocks, external delays, resets and their minimum low time, the number of
+scan chains and their clocks, the pin edges and layers, the routing layers,
+the shares of the static drop and the rules of Connecting the interfaces are
+those given above for release 1.1. The figures that come from a layout (pin
+positions, insertion delays, chain lengths, drops and power) are those of the
+derivative's own layouts. Its outline is derived in the floorplan document
+(Floorplan, Derivative of 2,048 flows).
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pq_flow`` and ``pa_flow`` are 11 bits wide, and the bank's ``pq_flow`` is 9
+bits wide. Every other port keeps its width (interface description,
+Derivative of 2,048 flows). The pins keep the edges and layers of release
+1.1. The pacing pins (``pq_*`` and ``pa_*``) stand within 24 um either side
+of the middle of the bank row, not of the middle of the die, and the scan
+pins of each bank's chains stand under that bank.
+
+Bring-up of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads ``id`` (address 0x000) before it starts traffic. Its bits
+31:24 give ``FLOW_BITS``, which is 11 on the derivative and 0 on releases 1.0
+to 1.2. The feedback source and the transmit scheduler must then use 11-bit
+flow numbers. A part of 1,024 flows ignores the flow bits above bit 9, so on
+such a part feedback for flow 1,029 would update flow 5. The rest of bring-up
+follows Connecting the interfaces. Step 1 waits longer, because each bank
+initializes for 256 cycles (interface description, Ready outputs after a
+core reset in the derivative).
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - level
+     - count
+     - use
+     - ports
+     - stated power
+   * - ``fakeregfile_128x64``
+     - ``rce_bank``
+     - 10 a bank
+     - rate state and pacing state, two arrays each and two macros an
+       array, and rate copy, one macro an array
+     - 1R1W
+     - 2.0 mW
+   * - ``fakeregfile_64x64``
+     - ``rce_top``
+     - 4
+     - bank queues
+     - 1R1W
+     - 1.2 mW
+   * - ``fakeram_256x64``
+     - ``rce_top``
+     - 1
+     - class table
+     - single port
+     - 2.5 mW
+
+The stated power of a bank's memories is 20.0 mW, against 10.4 mW in release
+1.1. Each macro of a 256-word array has its own read and write clock gates,
+so only the macro addressed is clocked. The rule of Memories for a read at
+the edge that writes the same word holds for every macro, and a replacement
+macro must keep it.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit of 3% on each rail is shared as in release 1.1, 0.5%
+inside a bank and 2.5% in the top, and the top's analysis counts each bank
+at the power of the bank's own workload run. The analysis feeds the top's
+mesh on M9 at the derivative's own bumps, each bump as nine source points on
+a 20 um grid over a 40 um pad, moved to the nearest M9 strap of its rail. The
+chip's bump map must leave no point of the block farther from a bump of each
+rail than these bumps do. Power at the workload is measured at TT with the
+benches run at 840 ps, and the derivative has no power goal.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's hand-off folder is ``build/handoff/f2048``. It holds the
+views listed under Hand-off views, made from the derivative's layouts: the
+GDS of both levels with the bank merged into the top, the bank's abstract and
+its Liberty views at SS, TT and FF, the final netlists, SPEF, the hand-off
+SDCs of both modes, the flat timing reports, the budget record and the
+manifest. The SDCs are written from the derivative's own constraints by the
+rule of Timing constraints, and the bank port budgets are the derivative's
+own set (Port budgets, Bank ports of the derivative of 2,048 flows). None of
+these views may be used with the layouts of release 1.1, nor theirs with the
+derivative.

@@ -644,3 +644,102 @@ An event with a hop count of 0 is taken like any other and counts toward its
 bank's limit for ``fb_ready`` until it is dropped at T2. It writes no queue
 entry, uses no credit and changes no state. Hop counts of 6 and 7 are taken
 as 5.
+
+Derivative of 2,048 flows
+-------------------------
+
+The derivative of release 1.3 holds 2,048 flows, 512 in each bank
+(specification, Derivative of 2,048 flows). Its ports, registers and
+transfers are those given above, with the changes below. Every rule above
+that is stated in terms of ``FLOWS_PER_BANK`` or ``FLOW_BITS`` takes their
+values in the derivative, 512 and 11.
+
+Ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - direction
+     - width in the releases
+     - width in the derivative
+     - meaning
+   * - ``pq_flow``
+     - ``rce_top``
+     - in
+     - 10
+     - 11
+     - flow number, ignored while ``pq_valid`` is low
+   * - ``pa_flow``
+     - ``rce_top``
+     - out
+     - 10
+     - 11
+     - flow number of the answered query, 0 while ``pa_valid`` is low
+   * - ``pq_flow``
+     - ``rce_bank``
+     - in
+     - 8
+     - 9
+     - flow index inside the bank, ignored while ``pq_valid`` is low
+
+Every other port keeps its width, clock and edge, and the feedback event
+and the queue entry keep their formats. The flow field of a feedback event
+(``fb_data`` bits 11:0) now uses bits 10:0, and bit 11 is ignored. Flow
+``f`` goes to bank ``f[1:0]`` at index ``f[10:2]``, which fills all nine bits
+of the queue entry's index. Flows ``f`` and ``f ^ 8`` still share a rate copy
+word.
+
+Identifier of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``id``
+     - read
+     - 0x0B524345
+     - 31:24 ``FLOW_BITS`` (11), 23:0 0x524345
+
+In releases 1.0 to 1.2, ``id`` reads 0x00524345, so its bits 31:24 are 0. A
+value of 11 there marks a part of 2,048 flows, and 0 a part of 1,024 flows,
+which ignores flow bits above bit 9. The other registers are unchanged.
+
+Ready outputs after a core reset in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank initializes for ``FLOWS_PER_BANK`` / 2 = 256 cycles after it leaves
+reset. Counting rising ``core_clk`` edges from the first edge after the reset
+input rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - edge at which it rises, releases
+     - edge at which it rises, derivative
+     - counted from
+   * - ``bank_ready``
+     - 130th
+     - 258th
+     - ``core_rst_n`` at the bank pin
+   * - ``pq_ready``
+     - 134th or 135th
+     - 262nd or 263rd
+     - ``core_rst_n`` at the top pin
+
+The bank's edges are ``FLOWS_PER_BANK`` / 2 + 2, since the bank registers its
+reset at the pin and starts the initializer one edge later. The top's are
+``FLOWS_PER_BANK`` / 2 + 6, or one more where the reset synchronizer takes
+the rise one edge late. ``fb_ready`` rises as in the releases. Queries offered
+before ``pq_ready`` rises are not taken, and events taken before then wait in
+the bank queues until the banks return their credits.

@@ -881,6 +881,219 @@ by the configurations ``rce_bank_1250`` and ``rce_top_1250``. The release's
 constraints are unchanged, and releases 1.0 and 1.1 must still rebuild to
 their released layouts.
 
+Derivative of 2,048 flows
+-------------------------
+
+Release 1.3 adds a derivative of the engine for a port with 2,048 flow
+contexts. It is the same engine with ``FLOWS_PER_BANK`` = 512, the top of the
+accepted range, at the core clock of release 1.1 (840 ps). Both levels are
+laid out again, with other memories and larger outlines. The sources are
+those of release 1.1 (the frozen RTL with the ECO 1 patch) and a patch of the
+derivative, which make applies to a copy as it applies ECO 1. The patch sets
+``FLOWS_PER_BANK`` to 512, gives each half of a 256-word array its own clock
+gates, and makes the identifier register give ``FLOW_BITS``.
+
+Every width that depends on the flow count follows ``INDEX_BITS`` and
+``FLOW_BITS``, and the feedback event's 12-bit flow field and the queue
+entry's 9-bit index were sized for 512 flows a bank from the start. Function,
+formats, pipelines, forwarding windows, and latencies and throughput in
+cycles are therefore those given above. The rate loop is 16 cycles, a pacing
+answer leaves the top 7 cycles after its query, and the engine takes one
+event and one query every cycle. Clocks, modes, corners, clock uncertainty,
+the 5% derate, external delays, routing layers, the shares of the static
+drop, the SLVT limit, the utilization and aspect targets, and the one
+abstract and one set of port budgets for the four banks are those of the
+release. The derivative has no power goal. Its die areas must stay within
+9,300 um2 for the bank and 63,000 um2 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - release 1.1
+     - derivative
+   * - ``FLOWS_PER_BANK``
+     - 256
+     - 512
+   * - ``INDEX_BITS``
+     - 8
+     - 9
+   * - ``FLOW_BITS``
+     - 10
+     - 11
+   * - flow contexts
+     - 1,024
+     - 2,048
+   * - words of each state array
+     - 128
+     - 256
+   * - words of each rate copy array
+     - 64
+     - 128
+
+Memory map
+~~~~~~~~~~
+
+The bank of flow ``f`` is ``f[1:0]`` and its index is ``i = f[10:2]``. As in
+the release, index ``i`` selects array ``i[0]`` of each pair, its rate state
+and pacing state words are at address ``i[8:1]`` of that array, and its rate
+copy word is at address ``i[8:2]``, half ``i[1]``. The partner flow is still
+``i ^ 2`` (``f ^ 8`` at the top).
+
+The kit has no 256-word register file, so each state array is two
+``fakeregfile_128x64`` behind the register-file wrapper (``rce_rf_1r1w`` at
+``DEPTH`` 256). Address bit 7 selects the macro and bits 6:0 the word in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - words
+     - macros
+     - macro of index ``i``
+     - word in the macro
+   * - rate state 0 and 1
+     - 256 each
+     - two ``fakeregfile_128x64`` each
+     - half ``i[8]``
+     - ``i[7:1]``
+   * - pacing state 0 and 1
+     - 256 each
+     - two ``fakeregfile_128x64`` each
+     - half ``i[8]``
+     - ``i[7:1]``
+   * - rate copy 0 and 1
+     - 128 each
+     - one ``fakeregfile_128x64`` each
+     - the one macro
+     - ``i[8:2]``
+
+A bank holds ten macros, and the engine 45 with the top's class table and
+four bank queues. At the top, half 0 of each state array holds flows 0 to
+1,023 and half 1 flows 1,024 to 2,047.
+
+Arrays of 256 words
+~~~~~~~~~~~~~~~~~~~
+
+Each half of a 256-word array has its own read clock gate and write clock
+gate. The read gate of half h is enabled by ``read_enable`` with read address
+bit 7 equal to h, and the write gate likewise by ``write_enable`` and write
+address bit 7. Only the macro that is addressed is clocked, because the kit's
+Liberty charges every edge at a macro's clock pin (see `Clocking`_). A read
+and a write of one edge can go to different halves. A read and a write of one
+word meet in one macro, which returns the old word, so the forwarding rules
+of the pipelines hold unchanged. In scan shift mode ``scan_en`` enables every
+gate and both halves are clocked.
+
+The read data of the two halves passes a 2:1 select. Its select input is
+address bit 7 of the read, registered at the edge that reads, and the
+register loads only when ``read_enable`` is high.
+
+The stages that a register file launches now carry the select, and from the
+half in the outer column also the wire across the inner macro (Floorplan, Bank
+of the derivative). These are estimated at 20 ps and 8 ps at SS, about 28 ps
+together, out of the 510 ps of such a stage. The release bank's setup slack at
+SS was 24.2 ps (run record Release 1.1), and a pacing array read into the
+elapsed-time stage is among its paths of least slack, so such a stage can
+start near -4 ps. These stages are closed by the layout: SLVT cells within the
+limit, sizing, the select placed beside the macro pins, and useful skew. If
+negative slack is left after that, a register may be added after the arrays in
+the derivative's patch. The forwarding windows are then derived again, the
+latencies become 17 and 8 cycles (within 18 and 9), and the change is reviewed
+by one reader before it is built.
+
+Initialization and identifier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank initializes for ``FLOWS_PER_BANK`` / 2 = 256 cycles. The state arrays
+take addresses 0 to 255 in turn, half 0 in the first 128 cycles and half 1 in
+the last 128, and the rate copy arrays are written in the first 128 cycles.
+``bank_ready`` and ``pq_ready`` therefore rise 128 cycles later than in the
+release. The exact edges are given in the interface description (Ready
+outputs after a core reset in the derivative).
+
+The ``id`` register gives ``FLOW_BITS`` in bits 31:24 above 0x524345, so the
+derivative reads 0x0B524345. Software can then tell it from a part of 1,024
+flows, whose ``id`` reads 0x00524345 and which ignores the flow bits above
+bit 9 (interface description, Identifier of the derivative).
+
+Scrubber of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 512 flows each pacing array holds 256 words, so a walk is 256 reads of
+each array and the walk pointer has 8 bits. The cadence exponent C is
+``SCRUB_LIMIT_BITS`` + 1 = 17, under its cap of ``TIME_BITS`` -
+``INDEX_BITS`` = 23, and the field that the walk pointer is compared with is
+bits 24:17 of the count. Each array is read once in every N = 2^17 cycles, as
+in release 1.1, and a walk takes 2^25 cycles (28.2 ms), within half the
+count's range.
+
+Two reads of one address are now 256 reads of its array apart. With W the
+longest wait of an array for a slot and N at least W, the gap is at most
+256 N + W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+   * - longest wait for a slot, W, by the starvation rule
+     - 2^16 + 32
+   * - cadence, N
+     - 2^17
+   * - longest gap between two reads of one address, 256 N + W
+     - 2^25 + 2^16 + 32 (28.3 ms)
+   * - window from saturation to the wrap, 2^32 - 2^29
+     - 7 x 2^29 (3.16 s)
+
+The gap is over 100 times within the window, and stays within it for every N
+up to 7 x 2^21 - 257. A flow idle since its word was written has saturated
+after 2^29 - 1 cycles and is read by the scrubber within the next 2^25 + 2^16
++ 32, long before its count wraps. Reset, slots, starvation and the effect at
+the ports are as in the release.
+
+The scrubber test of release 1.1 does not fit 512 flows. At its widths
+(``TIME_BITS`` 13, ``SATURATION_BITS`` 6, ``SCRUB_LIMIT_BITS`` 5) the cap
+brings C down to 13 - 9 = 4, so N = 16, W is 2^5 + 32 = 64, and the gap can
+reach 256 W + N = 16,400 cycles against a window of 2^13 - 2^6 = 8,128. The
+derivative runs the test at ``TIME_BITS`` 15 with the other two widths
+unchanged. C is then 6 (``SCRUB_LIMIT_BITS`` + 1, equal to the cap of
+15 - 9), N = 64 equals W, and the gap is at most 256 x 64 + 64 = 16,448
+cycles, within the window of 2^15 - 2^6 = 32,704.
+
+Floorplan and size
+~~~~~~~~~~~~~~~~~~
+
+A column of the bank's height holds three register files, so the ten macros
+stand in four columns, two at each side. Array 0 of each pair is in the west
+pair of columns and array 1 in the east, the two halves of a 256-word array
+side by side at one height. The rate state arrays stand at the south end
+under the event pins, the pacing arrays at the north end under the pacing
+pins, and the rate copy arrays in the middle of the outer columns. The top
+keeps the release's arrangement with the larger banks, and its pacing pins
+and registers stand over the middle of the bank row in place of the middle of
+the die. Both are derived in the floorplan (Floorplan, Derivative of 2,048
+flows).
+
+The sizing run synthesized the bank at 512 flows to 12,516 cells (see
+`Size`_), and the first synthesis of the derivative's patched RTL gave 12,547
+cells (run record Derivative trial at placement). The bank's outline follows
+from that synthesis at 54% and 1:2.
+
+Constraints and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has constraint files of its own,
+``constraints/rce_bank_f2048.func.sdc``, ``rce_bank_f2048.shift.sdc``,
+``rce_top_f2048.func.sdc`` and ``rce_top_f2048.shift.sdc``, and is signed off
+by the configurations ``rce_bank_f2048`` and ``rce_top_f2048``. Its first bank
+port budgets are derived by the method of the release's first set at 840 ps
+from its own distances, with a skew term of 57 ps, and may be changed once
+from the flat timing of its own routed levels (Port budgets, Bank ports of
+the derivative of 2,048 flows). The release's constraints and budgets are
+unchanged. A layout script may change for the derivative only where releases
+1.0 to 1.2 still rebuild to the final layouts of run release-3.
+
 Scan
 ----
 
