@@ -235,6 +235,9 @@ LEVEL_NETLISTS_rce_bank = $(NETLIST_rce_bank)
 LEVEL_NETLISTS_rce_top = $(NETLIST_rce_top) $(NETLIST_rce_bank)
 require = @for file in $(1); do test -f $$file || { echo "$(2): $$file is missing"; exit 1; }; done
 
+# benches of the scan and reset checks, a derivative's from its patched copy
+TESTS_DIR = $(or $(TESTS_DIR_$(GRADE)),tests)
+
 # The kit has models of its RVT cells only. The other flavours have the same logic under their own names.
 CELL_MODELS := $(foreach flavour,L R SL,$(CHECKS_DIR)/cells/asap7_$(flavour).v)
 $(CHECKS_DIR)/cells/asap7_%.v:
@@ -246,12 +249,17 @@ $(CHECKS_DIR)/cells/asap7_%.v:
 SCAN_CLOCKS_rce_top := 19=ring_clk
 SCAN_NETLISTS ?= $(LEVEL_NETLISTS_$(LEVEL))
 SCAN_DIR ?= $(CHECKS_DIR)/$(LEVEL)/scan
+# The simulator takes an included file from the first folder named, and tests/scan comes first, so a
+# copy's shift header must equal the committed one or the bench would run the committed one unseen.
+shift_header_check = cmp $(TESTS_DIR)/scan/scan_shift.svh tests/scan/scan_shift.svh \
+  || { echo "scan sim: $(TESTS_DIR)/scan/scan_shift.svh differs from tests/scan/scan_shift.svh, which the simulator reads first"; exit 1; }
 scan-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
 	$(call require,$(SCAN_NETLISTS),scan sim)
+	$(if $(filter-out tests,$(TESTS_DIR)),$(shift_header_check))
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py --top $(LEVEL) $(addprefix --clock ,$(SCAN_CLOCKS_$(LEVEL))) \
 	  --cells $(CELL_MODELS) macros/*.sv --out $(SCAN_DIR)/chains.svh $(SCAN_NETLISTS)
-	$(call netlist_sim_command,-I $(SCAN_DIR) --top $(LEVEL)_scan_tb tests/scan/$(LEVEL)_scan_tb.sv \
+	$(call netlist_sim_command,-I $(SCAN_DIR) --top $(LEVEL)_scan_tb $(TESTS_DIR)/scan/$(LEVEL)_scan_tb.sv \
 	  $(SCAN_NETLISTS) $(CELL_MODELS) macros/*.sv) > $(SCAN_DIR)/sim.log 2>&1 || (cat $(SCAN_DIR)/sim.log; exit 1)
 	cat $(SCAN_DIR)/sim.log
 
@@ -269,7 +277,7 @@ scan-sim-fails: $(CHECK_VIEWS_$(CHECK_STAGE))
 # each level's RTL and netlist from an all-X start: no control output unknown once the reset has acted
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_ARGS ?=
-DESIGN_SUFFIX ?=
+DESIGN_SUFFIX ?= $(GRADE)
 reset-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
 	$(call require,$(LEVEL_NETLISTS_rce_top),reset sim)
 	mkdir -p $(RESET_DIR)
@@ -278,11 +286,11 @@ reset-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
 	  netlists="$(NETLIST_rce_top) $(NETLIST_rce_bank)"; \
 	  [ $$level = rce_bank ] && netlists="$(NETLIST_rce_bank)"; \
 	  echo "== $$level RTL"; \
-	  $(call sim_command,$${level}_reset_tb,tests/reset/$${level}_reset_tb.sv $$files,$(RESET_ARGS)) \
+	  $(call sim_command,$${level}_reset_tb,$(TESTS_DIR)/reset/$${level}_reset_tb.sv $$files,$(RESET_ARGS)) \
 	    > $(RESET_DIR)/$${level}_rtl.log 2>&1 || failed=1; \
 	  grep -E '^(pass|ERROR|fail)' $(RESET_DIR)/$${level}_rtl.log; \
 	  echo "== $$level netlist"; \
-	  $(call netlist_sim_command,--top $${level}_reset_tb tests/reset/$${level}_reset_tb.sv $$netlists $(CELL_MODELS) macros/*.sv $(RESET_ARGS)) \
+	  $(call netlist_sim_command,--top $${level}_reset_tb $(TESTS_DIR)/reset/$${level}_reset_tb.sv $$netlists $(CELL_MODELS) macros/*.sv $(RESET_ARGS)) \
 	    > $(RESET_DIR)/$${level}_netlist.log 2>&1 || failed=1; \
 	  grep -E '^(pass|ERROR|fail)' $(RESET_DIR)/$${level}_netlist.log; \
 	done; exit $$failed
@@ -349,12 +357,13 @@ $(call own_step,$(1) outline and utilization,python3 scripts/check_outline.py $(
 $(call own_step,$(1) routing layers,python3 scripts/check_layers.py $(call LAYOUT_$(CHECK_STAGE),$(1)) $(LAYER_ARGS_$(1)))
 $(call own_step,$(1) SLVT share,python3 scripts/slvt_share.py $(call LAYOUT_$(CHECK_STAGE),$(1)))
 endef
+# A grade whose settings fix the bank's core keeps the release's outline and so has no RTL freeze of its own.
 freeze_note = echo "note: the grade keeps the outline frozen at the release's RTL freeze, so its own utilization there is not judged";
 own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_DIR)/own
 	@failed=0; \
 	$(foreach level,$(CHECK_LEVELS),$(call own_level_checks,$(level))) \
-	$(if $(GRADE),$(freeze_note),$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
+	$(if $(BANK_CORE_SIZE),$(freeze_note),$(call own_step,rce_bank utilization at RTL freeze,python3 scripts/check_outline.py $(BUILD)/rce_bank/floorplan.def \
 	  --lef $(call outline_lefs,rce_bank) $(OUTLINE_ARGS_rce_bank) --utilization 54 --utilization-tolerance 1)) \
 	for mode in func shift; do for corner in SS FF; do \
 	  echo "== clocks in $$mode mode at $$corner"; \
@@ -403,10 +412,11 @@ power-record:
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
-# hand-off views, one folder a grade
+# hand-off views, one folder a product
 .DEFAULT_GOAL := handoff
 HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
 GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
+F2048_HANDOFF_DIR ?= $(BUILD)/handoff/f2048
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
 handoff:
@@ -414,13 +424,17 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory handoff-views GRADE=_1250 BUILD=$(GRADE_BUILD) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+	$(MAKE) --no-print-directory f2048
+	$(MAKE) --no-print-directory handoff-views GRADE=_f2048 BUILD=$(F2048_BUILD) HANDOFF_DIR=$(F2048_HANDOFF_DIR)
 
 # Release 1.1 is release 1.0 with ECO 1, and its top's layout is the release's merged with the ECO bank's
-# GDS. The grade's layouts are its own.
+# GDS. The grade's and the derivative's layouts are their own.
 HANDOFF_WRITERS_ := eco-bank eco-top eco-views
 HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views
+HANDOFF_WRITERS__f2048 := f2048-bank f2048-top f2048-views
 HANDOFF_SCRIPTS_ := eco/bank.tcl and flow/finish.tcl
 HANDOFF_SCRIPTS__1250 := flow/finish.tcl
+HANDOFF_SCRIPTS__f2048 := flow/finish.tcl
 handoff_writer = make $(word $(1),$(HANDOFF_WRITERS_$(GRADE)))
 HANDOFF_SOURCE_rce_bank = $(call handoff_writer,1) ($(HANDOFF_SCRIPTS_$(GRADE)))
 HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) (flow/top/finish.tcl)

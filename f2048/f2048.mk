@@ -41,3 +41,4 @@ macro-paths:
 	  $(call check_layout,$(LEVEL_DIR)/macro_paths.log,scripts/macro_paths.tcl) > /dev/null \
 	  || (tail -20 $(LEVEL_DIR)/macro_paths.log; exit 1)
 	cat $(LEVEL_DIR)/$(MACRO_PATHS_STAGE).macro_paths.txt
+include f2048/checks.mk

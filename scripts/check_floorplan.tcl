@@ -35,6 +35,15 @@ set north_ports {cfg_line_rate* cfg_max_stage* cfg_burst_cap* pq_valid pq_flow* 
 set column_order {rate_state rate_copy pacing}
 set scan_chains 4
 
+# The derivative of 2,048 flows has two columns at each side. The halves of each 256-word array stand
+# at one height, half 0 in the inner column, across a channel that a blockage keeps free of cells.
+set four_columns [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "_f2048"}]
+set inner_order {rate_state pacing}
+set channel 4.32
+# The floorplan rounds the step between the columns to whole M5 tracks (48 nm), which moves the channel
+# edge by up to half a track.
+set channel_tolerance 0.024
+
 # utilization of cells, taps and macros over the core: the floorplan starts at the target and must keep room
 # for the clock tree and hold repair after placement
 set core [$block getCoreArea]
@@ -52,23 +61,9 @@ set ratio [expr {[microns [$core dy]] / [microns [$core dx]]}]
 verdict [expr {abs($ratio - 2.0) < 0.02}] [format "core %.2f x %.2f um, height over width %.3f (2)" \
   [microns [$core dx]] [microns [$core dy]] $ratio]
 
-# macros: columns, orientation, order, halos
-set columns {0 {} 1 {}}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+proc check_halo {inst} {
+  global least_halo
   set name [$inst getName]
-  if {![regexp {(rate_state|rate_copy|pacing)([01])[^0-9]} "$name/" -> kind column]} {
-    verdict 0 "macro $name belongs to no column"
-    continue
-  }
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  if {$column == 0} {
-    verdict [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name is mirrored (MY) and flush with the west core edge ($orient)"
-  } else {
-    verdict [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name is R0 and flush with the east core edge ($orient)"
-  }
-  dict lappend columns $column [list [$box yMin] $kind]
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
     verdict 0 "$name has no halo"
@@ -77,9 +72,123 @@ foreach inst [$block getInsts] {
     verdict [expr {[microns $least] >= $least_halo}] [format "%s has a halo of %.1f um (at least %.1f)" $name [microns $least] $least_halo]
   }
 }
-dict for {column entries} $columns {
-  set order [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
-  verdict [expr {$order eq $column_order}] "column $column holds $order from south to north ($column_order)"
+
+# macros: columns, orientation, order, halos
+if {$four_columns} {
+  set columns [dict create]
+  set halves [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {(rate_state|rate_copy|pacing)([01])[^0-9]} "$name/" -> kind array]} {
+      verdict 0 "macro $name belongs to no column"
+      continue
+    }
+    set side [lindex {west east} $array]
+    set column [expr {[regexp {g_half\W+0\W} $name] ? "inner" : "outer"}]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$column eq "inner"} {
+      set planned [lindex {MY R0} $array]
+      verdict [expr {$orient eq $planned}] "$name is $planned in the $side inner column ($orient)"
+    } elseif {$side eq "west"} {
+      verdict [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name is mirrored (MY) and flush with the west core edge ($orient)"
+    } else {
+      verdict [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name is R0 and flush with the east core edge ($orient)"
+    }
+    dict lappend columns "$side $column" [list [$box yMin] $kind]
+    if {[regexp {g_half\W+([01])\W} $name]} {
+      dict set halves u_$kind$array $column $box
+    }
+    check_halo $inst
+  }
+  foreach side {west east} {
+    foreach column {outer inner} planned [list $column_order $inner_order] {
+      set entries [expr {[dict exists $columns "$side $column"] ? [dict get $columns "$side $column"] : {}}]
+      set order [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+      verdict [expr {$order eq $planned}] "$side $column column holds $order from south to north ($planned)"
+    }
+  }
+
+  # halves side by side across the channel
+  set channels {}
+  foreach array {u_rate_state0 u_pacing0 u_rate_state1 u_pacing1} {
+    if {![dict exists $halves $array inner] || ![dict exists $halves $array outer]} {
+      verdict 0 "$array has no half in one of its columns"
+      continue
+    }
+    set inner [dict get $halves $array inner]
+    set outer [dict get $halves $array outer]
+    verdict [expr {[$inner yMin] == [$outer yMin]}] [format "halves of %s at one height (%.3f and %.3f um)" \
+      $array [microns [$inner yMin]] [microns [$outer yMin]]]
+    if {[string index $array end] == 0} {
+      set low [$outer xMax]
+      set high [$inner xMin]
+    } else {
+      set low [$inner xMax]
+      set high [$outer xMin]
+    }
+    set width [microns [expr {$high - $low}]]
+    verdict [expr {abs($width - $channel) <= $channel_tolerance}] [format "channel between the halves of %s %.3f um wide (%.2f +- %.3f)" \
+      $array $width $channel $channel_tolerance]
+    if {$high > $low} {
+      lappend channels $array [list $low [expr {max([$inner yMin], [$outer yMin])}] $high [expr {min([$inner yMax], [$outer yMax])}]]
+    }
+  }
+
+  # channels under a hard blockage and free of cells
+  set blockages [lmap blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set crowded [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach {array area} $channels {
+      lassign $area low bottom high top
+      if {[$box xMin] < $high && [$box xMax] > $low && [$box yMin] < $top && [$box yMax] > $bottom} {
+        dict lappend crowded $array [$inst getName]
+      }
+    }
+  }
+  foreach {array area} $channels {
+    lassign $area low bottom high top
+    set covered 0
+    foreach blockage $blockages {
+      lassign $blockage block_low block_bottom block_high block_top
+      if {$block_low <= $low && $block_high >= $high && $block_bottom <= $bottom && $block_top >= $top} {
+        set covered 1
+      }
+    }
+    verdict $covered "a hard placement blockage covers the channel beside $array"
+    set cells [expr {[dict exists $crowded $array] ? [dict get $crowded $array] : {}}]
+    verdict [expr {[llength $cells] == 0}] "channel beside $array free of cells ([llength $cells] found[expr {[llength $cells] ? ", [lindex $cells 0] first" : ""}])"
+  }
+} else {
+  set columns {0 {} 1 {}}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {(rate_state|rate_copy|pacing)([01])[^0-9]} "$name/" -> kind column]} {
+      verdict 0 "macro $name belongs to no column"
+      continue
+    }
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$column == 0} {
+      verdict [expr {$orient eq "MY" && [$box xMin] == [$core xMin]}] "$name is mirrored (MY) and flush with the west core edge ($orient)"
+    } else {
+      verdict [expr {$orient eq "R0" && [$box xMax] == [$core xMax]}] "$name is R0 and flush with the east core edge ($orient)"
+    }
+    dict lappend columns $column [list [$box yMin] $kind]
+    check_halo $inst
+  }
+  dict for {column entries} $columns {
+    set order [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+    verdict [expr {$order eq $column_order}] "column $column holds $order from south to north ($column_order)"
+  }
 }
 
 # pins on their planned sides
@@ -212,7 +321,11 @@ verdict [expr {$top_level > 0 ? $top_level <= $top_layer_level : 1}] "signal rou
 set settings [open $::env(FLOORPLAN_TCL)]
 set text [read $settings]
 close $settings
-foreach line [regexp -all -inline -line {^set_routing_layers .*$} $text] {
+set layer_lines [regexp -all -inline -line {^set_routing_layers .*$} $text]
+if {![llength $layer_lines]} {
+  verdict 0 "$::env(FLOORPLAN_TCL) sets no routing layers"
+}
+foreach line $layer_lines {
   foreach {option kind low high} [regexp -all -inline -- {-(signal|clock) M(\d)-M(\d)} $line] {
     verdict [expr {$low >= 1 && $high <= $top_layer_level}] "flow routes $kind nets on M$low to M$high"
   }
