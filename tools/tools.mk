@@ -64,10 +64,12 @@ view_stamp_pattern := generated-by
 # messages of a constraint that matches nothing
 unmatched_constraint_pattern := Warning: \[SDC-002\]|\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
-# four-state simulation of a bench run, with the own clock gate model, at the period of the grade
+# four-state simulation of a bench run, with the bench's include folders and the own clock gate model, at the
+# period of the grade
+SIM_INCLUDES = $(shell python3 scripts/bench_runs.py $(LEVEL)$(GRADE) inc)
 SIM_PERIOD_NS ?= 0.84
 SIM_PERIOD_NS__1250 := 0.80
-sim_command = $(SIM) sim --timescale 1ns/1ps -I tb --top $(1) $(2) macros/*.sv tb/cells/icg_cell.v $(3) +period_ns=$(or $(SIM_PERIOD_NS_$(GRADE)),$(SIM_PERIOD_NS))
+sim_command = $(SIM) sim --timescale 1ns/1ps $(SIM_INCLUDES) --top $(1) $(2) macros/*.sv tb/cells/icg_cell.v $(3) +period_ns=$(or $(SIM_PERIOD_NS_$(GRADE)),$(SIM_PERIOD_NS))
 
 # own checks: layout sessions that log beside their results
 check_layout = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(2)
