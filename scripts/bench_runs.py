@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the RTL and bench files, the bench top or the runs of a level's design JSON."""
+"""Print the RTL and bench files, the bench top, its include folders or the runs of a level's design JSON."""
 import json
 import sys
 
@@ -9,6 +9,8 @@ if sys.argv[2] == "files":
     print(" ".join(design["files"] + bench["files"]))
 elif sys.argv[2] == "top":
     print(bench["top"])
+elif sys.argv[2] == "inc":
+    print(" ".join(f"-I {folder}" for folder in bench["inc"]))
 else:
     for run in bench["plusargs"]:
         print(" ".join(word for word in run.split() if not word.startswith("+verilator")))
