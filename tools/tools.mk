@@ -8,7 +8,9 @@ synth_command = $(SYNTH) --run-record $(LEVEL_DIR)/synth.record.json tools/synth
 
 # The 1,250 MHz grade builds at high effort, as its first build's FLOW-044 note proposed.
 SYNTH_OPTIONS__1250 := -effort high
-export SYNTH_OPTIONS := $(SYNTH_OPTIONS_$(GRADE))
+# The derivative's top is built at high effort too, since its hop lanes missed by 43 ps at its default effort.
+SYNTH_OPTIONS__f2048_rce_top := -effort high
+export SYNTH_OPTIONS := $(or $(SYNTH_OPTIONS_$(GRADE)_$(LEVEL)),$(SYNTH_OPTIONS_$(GRADE)))
 
 # layout, one script a stage, quiet but for the end of a failed log
 pnr_report = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(LEVEL_DIR)/$(1).log $(2)
