@@ -48,6 +48,19 @@ step "rce_bank grade flow to placement" make --no-print-directory ci-flow LEVEL=
 step "rce_bank grade placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
 step "rce_bank grade early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
 
+# derivative of 2,048 flows
+step "derivative sources, patches applied" make --no-print-directory f2048-source
+for level in rce_bank rce_top; do
+  step "$level derivative function" signoff run signoff/${level}_f2048.toml --only lock,design,bench --out build/signoff/${level}_f2048.function -j 4
+done
+step "derivative scrubber at reduced widths" make --no-print-directory f2048-scrubber
+step "derivative cadence check fails on the release scrubber" make --no-print-directory f2048-scrubber-fails
+step "rce_bank derivative flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank GRADE=_f2048 BUILD=build/f2048
+step "rce_bank derivative floorplan and scan targets" make --no-print-directory f2048-check-floorplan
+step "derivative floorplan check fails on a closed channel" make --no-print-directory f2048-check-floorplan-fails
+step "rce_bank derivative placed netlist equivalent to RTL" make --no-print-directory f2048-equivalence CHECK_STAGE=placed
+step "rce_bank derivative early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_f2048 BUILD=build/f2048
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

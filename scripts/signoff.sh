@@ -53,7 +53,6 @@ step "flat timing fails on a missing instance or check" make --no-print-director
 step "own targets" make --no-print-directory own-checks CHECK_STAGE=final BUILD=$eco
 step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
 step "power and drop by rail" make --no-print-directory eco-power-record
-step "release layouts equal to those of run release-2" sha256sum --check runs/release-2.layouts.sha256
 
 # 1,250 MHz grade
 grade=build/grade1250
@@ -73,7 +72,32 @@ step "grade flat timing fails on a missing instance or check" make --no-print-di
 step "grade own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_1250 BUILD=$grade
 step "grade interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_1250 BUILD=$grade
 step "grade power and drop by rail" make --no-print-directory grade-power-record
-step "hand-off views of both grades" make --no-print-directory handoff
+step "layouts of releases 1.0 to 1.2 equal to those of run release-3" sha256sum --check runs/release-3.layouts.sha256
+
+# derivative of 2,048 flows
+f2048=build/f2048
+step "derivative rce_bank to GDS" make --no-print-directory f2048-bank
+step "derivative rce_bank views" make --no-print-directory f2048-views
+step "derivative rce_bank sign-off" verdict rce_bank_f2048
+step "derivative rce_top to GDS" make --no-print-directory f2048-top
+step "derivative rce_top sign-off" verdict rce_top_f2048
+step "derivative rce_bank netlist equivalent to the RTL" make --no-print-directory f2048-equivalence CHECK_STAGE=final
+step "derivative rce_bank floorplan and scan targets" make --no-print-directory f2048-check-floorplan
+step "derivative floorplan check fails on a closed channel" make --no-print-directory f2048-check-floorplan-fails
+step "derivative scrubber at reduced widths" make --no-print-directory f2048-scrubber
+step "derivative cadence check fails on the release scrubber" make --no-print-directory f2048-scrubber-fails
+for level in rce_bank rce_top; do
+  step "derivative $level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+done
+step "derivative scan shift fails on a cut enable" make --no-print-directory scan-sim-fails CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+step "derivative reset from X" make --no-print-directory reset-sim CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+step "derivative reset from X fails without reset" make --no-print-directory reset-sim-fails CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+step "derivative flat timing" make --no-print-directory flat-timing CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+step "derivative flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_f2048 BUILD=$f2048
+step "derivative own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
+step "derivative interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_f2048 BUILD=$f2048
+step "derivative power and drop by rail" make --no-print-directory f2048-power-record
+step "hand-off views of every product" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
