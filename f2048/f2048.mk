@@ -32,6 +32,7 @@ f2048-top: f2048-source
 	$(f2048_make) gds LEVEL=rce_top
 
 -include f2048/function.mk
+include f2048/checks.mk
 
 # worst setup slack of the stages that each register file launches, at a stage of a level
 MACRO_PATHS_STAGE ?= place
@@ -41,4 +42,3 @@ macro-paths:
 	  $(call check_layout,$(LEVEL_DIR)/macro_paths.log,scripts/macro_paths.tcl) > /dev/null \
 	  || (tail -20 $(LEVEL_DIR)/macro_paths.log; exit 1)
 	cat $(LEVEL_DIR)/$(MACRO_PATHS_STAGE).macro_paths.txt
-include f2048/checks.mk

@@ -39,18 +39,18 @@ rce_bank_eco,synth_cells,12136
 rce_bank_eco,timed_endpoints,12898
 rce_bank_eco,wire_length_um,65518.7
 rce_bank_f2048,bench_rate_loop_cycles,16
-rce_bank_f2048,cell_area_um2,2186.3
-rce_bank_f2048,core_area_um2,8588.09
-rce_bank_f2048,die_area_um2,9017.56
+rce_bank_f2048,cell_area_um2,2285.6
+rce_bank_f2048,core_area_um2,8808.89
+rce_bank_f2048,die_area_um2,9243.72
 rce_bank_f2048,excepted_endpoints,0
 rce_bank_f2048,exceptions,2
-rce_bank_f2048,hold_slack_ns,0.007105
+rce_bank_f2048,hold_slack_ns,0.007751
 rce_bank_f2048,period_ns,0.84
-rce_bank_f2048,power_mw,49.458
-rce_bank_f2048,setup_slack_ns,0.025033
-rce_bank_f2048,synth_cells,12503
+rce_bank_f2048,power_mw,49.6199
+rce_bank_f2048,setup_slack_ns,0.025312
+rce_bank_f2048,synth_cells,13537
 rce_bank_f2048,timed_endpoints,13698
-rce_bank_f2048,wire_length_um,79700.6
+rce_bank_f2048,wire_length_um,82703.5
 rce_top,bench_event_rate,1
 rce_top,bench_pacing_latency_cycles,7
 rce_top,bench_query_rate,1
