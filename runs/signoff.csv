@@ -99,3 +99,19 @@ rce_top_eco,setup_slack_ns,0.016898
 rce_top_eco,synth_cells,11705
 rce_top_eco,timed_endpoints,14686
 rce_top_eco,wire_length_um,175270
+rce_top_f2048,bench_event_rate,1
+rce_top_f2048,bench_pacing_latency_cycles,7
+rce_top_f2048,bench_query_rate,1
+rce_top_f2048,cell_area_um2,2508.46
+rce_top_f2048,core_area_um2,62148.6
+rce_top_f2048,die_area_um2,62148.6
+rce_top_f2048,excepted_endpoints,336
+rce_top_f2048,exceptions,16
+rce_top_f2048,hold_slack_ns,0.008048
+rce_top_f2048,max_delays_ns,15.84
+rce_top_f2048,period_ns,0.84
+rce_top_f2048,power_mw,225.594
+rce_top_f2048,setup_slack_ns,0.011519
+rce_top_f2048,synth_cells,12761
+rce_top_f2048,timed_endpoints,14754
+rce_top_f2048,wire_length_um,186707
