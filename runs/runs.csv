@@ -54,3 +54,17 @@ release-check-1,both,releases 1.0 and 1.1 rebuilt with the grade's script change
 grade-flat-2,both,flat timing of the signed-off grade levels,3.4,0.0,6.9,,,,least bank port slack 167.7 / 46.3 ps; no budget changed
 release-3,all,make signoff --release from a clean checkout,12.5,0.0,6.4,0,0,,commit c4a7f10; release 1.2 = release 1.1 and the 1250 MHz grade; SIGNOFF PASS with release bars on all six configurations; layouts of 1.0 and 1.1 equal release-2; 40 steps passed 0 failed; grade flat 3.4 / 6.9 ps
 grade-drc-seeds-1,both,DRC on two more draws of windows of the grade,,,,,0,,layouts of c4a7f10 (release-3 hashes); --seed 2 and --seed 3 passed at rce_bank_1250 (36 of 72 windows each) and rce_top_1250 (96 of 476 each)
+f2048-bank-place-1,rce_bank,routed; extraction stopped on 37 shorts,,,,,213,,derivative bank on a copy of the release's bank constraints; inner macro columns' pins off the M5 tracks
+f2048-place-1,both,placement with setup repair,24.3,0.0,,,,2158.5,derivative trial on ideal clocks; bank -55.5 ps before repair; top +33.1 ps; pacing reads +32.5 ps and more
+f2048-top-1,rce_top,placement on the placed bank's views,35.7,0.0,15.9,,,,trial of the derivative's top outline
+f2048-bank-2,rce_bank,sign-off FAIL on rebuilt and record only,24.7,0.0,6.1,0,0,2224.8,first budgets; no committed views yet; 49.6 mW; drop 0.27%
+f2048-top-2,rce_top,sign-off FAIL on levels and record only,16.8,0.0,7.7,0,0,2499.9,first budgets; bank report not yet PASS; 225.7 mW; drop 1.93% and 1.96% with six bumps a rail
+f2048-flat-1,both,flat timing of f2048-bank-2 and f2048-top-2,9.8,,6.4,,,,ev_valid and ev_credit of u_bank3 outside their first budgets; single rebudget from this run
+f2048-bank-3,rce_bank,sign-off PASS on the rebudget,25.0,0.0,7.1,0,0,2186.3,recorded; superseded after flat timing under f2048-top-4
+f2048-top-3,rce_top,final layout,-42.8,-215.4,7.7,,0,,hop lanes' full-adder ripple; scrub_hold and pa_valid outside the new budgets
+f2048-top-4,rce_top,final layout,8.5,0.0,7.8,,0,,top at high synthesis effort without the full adder; flat -8.3 ps inside u_bank0 and core_rst_n of u_bank3 at 146.9 ps against 135
+f2048-bank-4,rce_bank,sign-off PASS,25.3,0.0,7.8,0,0,2285.6,bank without the full adder; die 68.472 x 135.000 um; 49.6 mW; drop 0.29%
+f2048-top-5,rce_top,sign-off PASS,11.5,0.0,8.0,0,0,2508.5,routed repair against the budgets; 225.6 mW; drop 2.00%; query inputs 14.1 / 21.1 ps
+f2048-flat-2,both,flat timing of the signed-off derivative,5.9,0.0,8.1,,,,0 of 68 delays outside the single rebudget; least margin 7.3 ps
+f2048-bumps-1,rce_top,power and drop only,,,,,,,release's bump map scaled to the derivative: 2.90% and 3.06% against 2.5%
+release-check-2,both,release 1.0 and grade tops rebuilt with the derivative's script changes,,,,,,,final DEFs of rce_top and the grade's top equal those of run release-3
