@@ -8,8 +8,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # the register files have a typical view only, so they get twice the derate
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
