@@ -339,22 +339,26 @@ RTL's parameterization by the flow count sound, and showed the faults below.
        ``FLOWS_PER_BANK`` / 2 and the size of every flow array from
        ``FLOWS_PER_BANK``, and its directed tests take flows of 1,024 and
        above.
-     - the derivative's top bench and coverage, with the toggles of the
-       upper halves (run record Derivative function checks)
+     - the derivative's top bench (10 of 10 runs pass) and coverage, with
+       the toggles of the upper halves (run record Derivative function
+       checks), and the bench and coverage checks of sign-off at both levels
+       (run records Derivative bank sign-off, Derivative top sign-off)
    * - F2
      - At the scrubber test's widths (13, 6, 5) the cadence exponent falls
        to 4 at 512 flows (N = 16). A walk can then take 256 x 64 + 16 =
        16,400 cycles against 8,128 from saturation to the wrap, and in the
-       hold test array 0 falls behind, so the cadence check would stop the
-       run after about ten of its 100 episodes (the reader's estimate, not
-       run). At full width the scrubber is sound at 512 flows.
+       hold test array 0 falls behind, so the cadence check stops the run.
+       The reader estimated that it would stop after about ten of the
+       test's 100 episodes, and the run stopped after four. At full width
+       the scrubber is sound at 512 flows.
      - serious
      - The derivative runs the test at ``TIME_BITS`` 15 (N = 64, a walk of
        at most 16,448 cycles within 32,704), and the specification restates
        the derivation for 256 reads a walk (Derivative of 2,048 flows,
        Scrubber of the derivative).
-     - the derivative's scrubber test at reduced widths, and its failing
-       case (run record Derivative function checks)
+     - the derivative's scrubber test at ``TIME_BITS`` 15, and its failing
+       case on the release 1.0 scrubber (run record Derivative function
+       checks)
    * - F3
      - A macro has all its pins on one 33.6 um edge on M4 and blocks M1 to
        M4, so one half of each pair is about 10 um further from the logic,
@@ -365,10 +369,14 @@ RTL's parameterization by the flow count sound, and showed the faults below.
      - minor
      - The specification budgets 28 ps for the select and the wire, and
        allows a register after the arrays, reviewed first, for any negative
-       slack left after the layout's levers.
-     - placed timing at SS of the stages that a macro launches (run record
-       Derivative trial at placement), and the sign-off of both levels (run
-       records Derivative bank sign-off, Derivative top sign-off)
+       slack left after the layout's levers. None was needed: on the routed
+       bank the outer halves trail the inner ones by 6 to 18 ps, and the
+       pacing arrays' reads keep at least 41.4 ps.
+     - timing at SS of the stages that a macro launches, placed and routed
+       (run record Derivative trial at placement), the sign-off of both
+       levels (run records Derivative bank sign-off, Derivative top
+       sign-off), and their flat timing (run record Derivative flat timing
+       and rebudget)
    * - F4
      - The identifier reads 0x00524345 at every ``FLOWS_PER_BANK``, so
        software cannot tell a part of 2,048 flows from one of 1,024. On a
@@ -384,5 +392,7 @@ RTL's parameterization by the flow count sound, and showed the faults below.
        leaving out the release's 0.48 um gaps, which make it 101.76 um.
      - minor
      - Figure corrected. Four in a column would need 135.84 um against the
-       bank's core height of 131.22 um, so four columns are still needed.
-     - none, a document item (Floorplan, Bank of the derivative)
+       signed-off bank's core height of 132.84 um (131.22 um at the first
+       synthesis), so four columns are still needed.
+     - none, a document item (Floorplan, Bank of the derivative), with the
+       outline of run record Derivative bank sign-off

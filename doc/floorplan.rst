@@ -282,8 +282,13 @@ Bank of the derivative
 The bank's outline is drawn from its synthesized area, as the release's is:
 cells and macros at 54% utilization and 1:2, the width in steps of four sites
 (0.216 um) and the height in pairs of rows (0.54 um), with a margin of
-1.08 um to the die. The cell area is that of the derivative's first
-synthesis (run record Derivative trial at placement).
+1.08 um to the die. The first synthesis (run record Derivative trial at
+placement) gave 12,547 cells of 1,816.0 um2, so (1,816.0 + 2,809.0) / 0.54 =
+8,565 um2 of core at 1:2, a core of 65.448 x 131.220 um and a die of
+67.608 x 133.380 um (9,017.6 um2). Flat timing then required the bank to be
+synthesized with the full adder barred, which took it from 12,503 to 13,537
+cells, and the outline grew with it (run record Derivative bank sign-off). The signed-off
+bank of run f2048-bank-4 has the outline below.
 
 .. list-table::
    :header-rows: 1
@@ -292,21 +297,24 @@ synthesis (run record Derivative trial at placement).
      - size
      - derivation
    * - standard cells
-     - 1,816.0 um2
-     - 12,547 cells at synthesis
+     - 13,537 cells at synthesis
+     - synthesis without the full adder
    * - macros
      - 2,809.0 um2
      - ten register files of 8.36 x 33.6 um
    * - core
-     - 65.448 x 131.220 um
-     - (1,816.0 + 2,809.0) / 0.54 = 8,565 um2 at 1:2, rounded up
+     - 66.312 x 132.840 um (8,808.9 um2)
+     - cells and macros at 54% and 1:2, rounded up
    * - die
-     - 67.608 x 133.380 um (9,017.6 um2)
+     - 68.472 x 135.000 um (9,243.7 um2)
      - core with the margin, against the limit of 9,300 um2
+
+The outline check measures 54.2% at the floorplan, and the routed bank fills
+58.2% of its core.
 
 A column of the core's height holds three register files, which take
 3 x 33.6 + 2 x 0.48 = 101.76 um with the release's gaps of 0.48 um. Four
-would need 135.84 um against 131.22 um, so the ten macros stand in four
+would need 135.84 um against 132.84 um, so the ten macros stand in four
 columns, two at each side of the core, with the logic between them.
 
 The columns follow the data flow. The event pins are on the south edge and
@@ -385,7 +393,11 @@ The floorplan keeps a channel of 4.32 um (90 tracks) behind each inner macro,
 less 8 nm that bring the inner column onto whole M5 tracks from the outer
 one, and blocks it to cells over the height of the south and north rows. It
 holds the halos of both macros side by side, and with one or two strap pairs
-in it at least 74 tracks remain for jogs that need six.
+in it at least 74 tracks remain for jogs that need six. The inner column
+stands 12.672 um (264 M5 tracks) from the outer one, with a channel of
+4.312 um. An inner column 12.68 um from the outer one put its pins between
+two M5 tracks, and the first route left 213 violations there (run record
+Derivative trial at placement).
 
 The south pins (events, clock, reset, credit, status and scan) and the north
 pins (configuration, query and answer) stand between the inner columns, at
@@ -402,8 +414,11 @@ Top of the derivative
 
 The top keeps the release's arrangement with the larger banks, built by the
 release's floorplan script from the derivative's bank abstract and the two
-strips. The figures below rest on the bank's outline from its first
-synthesis, given above.
+strips. The figures below are those of the signed-off top of run
+f2048-top-5, on the abstract of the signed-off bank (run record Derivative
+top sign-off). On the bank of the first synthesis the top was 382.320 x
+159.300 um with a west column of 77.328 um (run record Derivative trial at
+placement).
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +427,8 @@ synthesis, given above.
      - size
      - derivation
    * - bank abstract
-     - 67.608 x 133.380 um
-     - the derivative's bank
+     - 68.472 x 135.000 um
+     - the derivative's signed-off bank
    * - south strip
      - 14.04 um (52 rows)
      - as in the release
@@ -421,18 +436,20 @@ synthesis, given above.
      - 11.88 um (44 rows)
      - as in the release
    * - die and core
-     - 382.320 x 159.300 um (60,904 um2)
-     - 590 rows of 7,080 sites, aspect 2.400, against the limit of
+     - 386.208 x 160.920 um (62,149 um2)
+     - 596 rows of 7,152 sites, aspect 2.400, against the limit of
        63,000 um2
    * - channels
-     - 10.8 um
-     - with each bank origin moved onto the M5 track phase
+     - 10.776, 10.824 and 10.776 um
+     - 10.8 um, with each bank origin moved onto the M5 track phase
    * - east margin
-     - 2.16 um
-     - as in the release
+     - 2.184 um
+     - 2.16 um less the track snap of bank 3
    * - west column
-     - 77.328 um
-     - 382.320 - 4 x 67.608 - 3 x 10.8 - 2.16
+     - 77.760 um
+     - 386.208 - 4 x 68.472 - 3 x 10.8 - 2.16
+
+The routed top fills 66.4% of its core.
 
 The strip heights are those of the release, because the buses are as wide.
 The south strip carries the same 273 wires. The north strip carries 110 wires
@@ -444,8 +461,8 @@ in the release.
 
 In the release, the pacing pins and registers stand at the middle of the
 die. The west column lies on one side of the bank row only, so the middle of
-the die lies west of the middle of the bank row, in the derivative by 37.6 um
-(191.16 against 228.756 um). ``u_bank3`` would then stand much further from
+the die lies west of the middle of the bank row, in the derivative by 37.8 um
+(193.104 against 230.892 um). ``u_bank3`` would then stand much further from
 the pacing registers than ``u_bank0``, and the farthest bank sets the pacing
 budgets. The derivative's settings (``PACING_OVER_BANKS`` in
 ``flow/settings_f2048.mk``) put the pacing pins within 24 um of the middle of
@@ -453,4 +470,5 @@ the bank row, and the region of the pacing registers (``u_pacing_port``)
 60 um wide over it in the north strip. The nearest and the farthest banks
 then stand at about one distance on either side (Port budgets, Bank ports of
 the derivative of 2,048 flows). The release's builds do not set it and keep
-their layouts.
+their layouts. On the signed-off top the pacing pins lie from 206.99 to
+226.09 um.

@@ -899,7 +899,10 @@ scan chains and their clocks, the pin edges and layers, the routing layers,
 the shares of the static drop and the rules of Connecting the interfaces are
 those given above for release 1.1. The figures that come from a layout (pin
 positions, insertion delays, chain lengths, drops and power) are those of the
-derivative's own layouts. Its outline is derived in the floorplan document
+derivative's own layouts, signed off at both levels in runs f2048-bank-4 and
+f2048-top-5 (layouts of commit 2ffcb5a, run records Derivative bank sign-off
+and Derivative top sign-off). The top's die is 386.208 x 160.920 um and the
+bank's 68.472 x 135.000 um. The outlines are derived in the floorplan document
 (Floorplan, Derivative of 2,048 flows).
 
 Pins of the derivative
@@ -909,8 +912,398 @@ Pins of the derivative
 bits wide. Every other port keeps its width (interface description,
 Derivative of 2,048 flows). The pins keep the edges and layers of release
 1.1. The pacing pins (``pq_*`` and ``pa_*``) stand within 24 um either side
-of the middle of the bank row, not of the middle of the die, and the scan
-pins of each bank's chains stand under that bank.
+of the middle of the bank row (230.89 um from the west edge), not of the
+middle of the die, and the scan pins of each bank's chains stand under that
+bank.
+
+Positions in the table below are pin centres along the edge from the
+south-west corner of the die, taken from the final layout of run f2048-top-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - width
+     - clock
+     - edge
+     - position (um)
+   * - ``fb_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 76.52
+   * - ``fb_data``
+     - in
+     - 256
+     - ``core_clk``
+     - west
+     - 2.03 to 115.79
+   * - ``fb_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - 91.12
+   * - ``pq_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - 209.68
+   * - ``pq_flow``
+     - in
+     - 11
+     - ``core_clk``
+     - north
+     - 209.00 to 218.80
+   * - ``pq_len``
+     - in
+     - 14
+     - ``core_clk``
+     - north
+     - 220.72 to 226.09
+   * - ``pq_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 209.58
+   * - ``pa_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 218.12
+   * - ``pa_grant``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 206.99
+   * - ``pa_flow``
+     - out
+     - 11
+     - ``core_clk``
+     - north
+     - 215.72 to 218.70
+   * - ``pa_rate``
+     - out
+     - 20
+     - ``core_clk``
+     - north
+     - 207.08 to 208.91
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - 29.48
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - 30.16
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - 27.76
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ``ring_clk``
+     - south
+     - 17.96 to 29.10
+   * - ``ring_node_id``
+     - in
+     - 6
+     - static
+     - south
+     - 27.08 to 28.43
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - 30.06
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ``ring_clk``
+     - south
+     - 16.24 to 30.83
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - 57.71
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - 75.66
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - 57.61
+   * - ``scan_in[19:16]``
+     - in
+     - 4
+     - ``core_clk``, bit 19 ``ring_clk``
+     - south
+     - 48.68 to 49.45
+   * - ``scan_out[19:16]``
+     - out
+     - 4
+     - ``core_clk``, bit 19 ``ring_clk``
+     - south
+     - 75.18 to 75.47
+   * - ``scan_in``, ``scan_out`` of chains 4b to 4b + 3
+     - in, out
+     - 4 each
+     - ``core_clk``
+     - south
+     - under ``u_bank`` b: 102.54 to 103.69, 182.12 to 182.89, 278.80 to
+       279.56, 358.09 to 358.86
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     -
+     - over the die
+     - M9 mesh, see `Power of the derivative`_
+
+The bank's positions are from its own south-west corner in R0, taken from the
+final layout of run f2048-bank-4. Every signal pin is on M5. The instances
+``u_bank2`` and ``u_bank3`` are mirrored (MY), so their pins lie at
+68.472 um less these positions. The supplies are 25 M6 straps of each rail
+across the width of the bank (1.08 to 67.39 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - width
+     - clock
+     - edge
+     - position (um)
+   * - ``scan_in``
+     - in
+     - 4
+     - ``core_clk``
+     - south
+     - 25.64 to 25.93
+   * - ``scan_out``
+     - out
+     - 4
+     - ``core_clk``
+     - south
+     - 25.16 to 25.45
+   * - ``bank_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - 28.04
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - 27.95
+   * - ``ev_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - 29.29
+   * - ``ev_data``
+     - in
+     - 64
+     - ``core_clk``
+     - south
+     - 28.14 to 42.73
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - 33.32
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - 33.42
+   * - ``ev_credit``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - 35.24
+   * - ``cfg_max_stage``
+     - in
+     - 3
+     - ``core_clk``
+     - north
+     - 27.28 to 27.47
+   * - ``cfg_burst_cap``
+     - in
+     - 16
+     - ``core_clk``
+     - north
+     - 28.72 to 30.16
+   * - ``cfg_line_rate``
+     - in
+     - 20
+     - ``core_clk``
+     - north
+     - 25.84 to 28.62
+   * - ``pq_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - 31.50
+   * - ``pq_flow``
+     - in
+     - 9
+     - ``core_clk``
+     - north
+     - 30.25 to 31.31
+   * - ``pq_len``
+     - in
+     - 14
+     - ``core_clk``
+     - north
+     - 30.44 to 37.84
+   * - ``pa_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 39.28
+   * - ``pa_grant``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 38.60
+   * - ``pa_rate``
+     - out
+     - 20
+     - ``core_clk``
+     - north
+     - 38.32 to 40.52
+   * - ``scrub_hold``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - 39.85
+
+Insertion delay of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's insertion delay, as the sign-off of run f2048-top-5 reported it,
+is the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` (ps)
+     - ``ring_clk`` (ps)
+   * - SS
+     - 319.1
+     - 80.0
+   * - TT
+     - 242.2
+     - 56.9
+   * - FF
+     - 200.3
+     - 45.0
+
+The banks are balanced against the top as in release 1.1 (Insertion delay).
+The layout flow drives each bank pin against the top's mean in its own clock
+report, which is 311.4 ps at SS, 235.0 ps at TT and 193.4 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - bank insertion at zero slew, min to max (ps)
+     - bank insertion at the pin's slew (ps)
+     - arrival at the bank pins (ps)
+     - bank means against the top's (ps)
+   * - SS
+     - 122.2 to 141.1
+     - 137.5 to 140.4
+     - 162.5 to 171.9
+     - -12.8 to +2.4
+   * - TT
+     - 94.1 to 107.0
+     - 104.6 to 106.6
+     - 118.9 to 133.0
+     -
+   * - FF
+     - 77.4 to 88.7
+     - 85.8 to 87.2
+     - 95.6 to 112.1
+     - -14.0 to +6.7
+
+The zero-slew figures are those of the rising edge in the Liberty views of
+the bank of run f2048-bank-4. The insertion at the pin's slew and the
+arrivals come from the clock report of the top of run f2048-top-5. The last
+column is the own clock checks' flat measurement on the same layouts, the
+same in both modes and not made at TT. ``u_bank1`` lies furthest from the
+top's mean, 12.8 ps before it at SS and 14.0 ps at FF, within the 15 ps of
+the specification.
+
+Scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are those of release 1.1 (Scan), with these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - clock
+     - length
+   * - 4b + c (0 to 15)
+     - chain c of ``u_bank`` b
+     - ``core_clk``
+     - 745
+   * - 16
+     - the top's core-domain registers
+     - ``core_clk``
+     - 1,012
+   * - 17
+     - the top's core-domain registers
+     - ``core_clk``
+     - 1,009
+   * - 18
+     - the top's core-domain registers
+     - ``core_clk``
+     - 1,007
+   * - 19
+     - the ring node and the ring side of the crossings
+     - ``ring_clk``
+     - 137
+
+The lengths were traced through the final netlists of runs f2048-bank-4 and
+f2048-top-5 by the own scan checks, and a scan shift simulation through every
+chain of those netlists passed.
 
 Bring-up of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -965,14 +1358,83 @@ macro must keep it.
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The static drop limit of 3% on each rail is shared as in release 1.1, 0.5%
+The derivative keeps the release's mesh (Power grid) over its larger die. The
+static drop limit of 3% on each rail is shared as in release 1.1, 0.5%
 inside a bank and 2.5% in the top, and the top's analysis counts each bank
-at the power of the bank's own workload run. The analysis feeds the top's
-mesh on M9 at the derivative's own bumps, each bump as nine source points on
-a 20 um grid over a 40 um pad, moved to the nearest M9 strap of its rail. The
+at the power of the bank's own workload run. The analysis fed the top's mesh
+on M9 at the bumps below, each bump as nine source points on a 20 um grid
+over a 40 um pad, moved to the nearest full-height M9 strap of its rail. The
 chip's bump map must leave no point of the block farther from a bump of each
-rail than these bumps do. Power at the workload is measured at TT with the
-benches run at 840 ps, and the derivative has no power goal.
+rail than these bumps do. Positions are bump centres from the south-west
+corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (x, y in um)
+   * - VDD
+     - (32.18, 40.23), (160.92, 40.23), (289.66, 40.23), (96.55, 120.69),
+       (225.29, 120.69), (354.02, 120.69)
+   * - VSS
+     - (96.55, 40.23), (225.29, 40.23), (354.02, 40.23), (32.18, 120.69),
+       (160.92, 120.69), (289.66, 120.69)
+
+The bumps stand on a checkerboard of six columns and two rows, six of each
+rail. ``scripts/bump_sources.py`` writes their source points from the final
+DEF. The release's map of four bumps a rail, scaled to the derivative's
+outline, dropped 2.90% on VDD and 3.06% on VSS in the top, over its share of
+2.5% (run f2048-bumps-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+   * - ``rce_bank``
+     - 0.5%
+     - 0.294% (2.06 mV)
+     - 0.268% (1.88 mV)
+   * - ``rce_top``
+     - 2.5%
+     - 1.952% (13.7 mV)
+     - 2.004% (14.0 mV)
+   * - sum
+     - 3%
+     - 2.25%
+     - 2.27%
+
+The drops are those of the sign-off runs f2048-bank-4 and f2048-top-5. The
+worst rail of each level, VDD in the bank and VSS in the top, add to 2.29%.
+
+Power at the workload is measured at TT with the benches run at 840 ps, and
+the derivative has no power goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - release 1.1 (mW)
+     - derivative (mW)
+   * - each bank (``rce_bank``)
+     - 38.6
+     - 49.6
+   * - top's own cells and memories
+     - 27.4
+     - 27.1
+   * - whole engine (``rce_top``)
+     - 181.6
+     - 225.6
+
+The bank's figure is that of run f2048-bank-4 and the engine's that of run
+f2048-top-5, and the top's own share is the engine less four banks. The
+banks' register files carry the rise. The clock gates of each half of a
+256-word array keep about 11.4 mW a bank off the clock pins of the half that
+an access does not address. That figure is an estimate from the bank's
+sign-off power report, since no layout with one gate for both halves was
+built (run record Derivative bank sign-off).
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

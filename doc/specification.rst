@@ -1002,6 +1002,12 @@ the derivative's patch. The forwarding windows are then derived again, the
 latencies become 17 and 8 cycles (within 18 and 9), and the change is reviewed
 by one reader before it is built.
 
+The flow's own repair was enough, and useful skew was not needed. On the
+routed bank the outer halves trail the inner ones by 6 to 18 ps, and a pacing
+array read into the elapsed-time stage keeps at least 41.4 ps (run record
+Derivative trial at placement). No register was added, and the rate loop stays
+at 16 cycles and the pacing answer at 7.
+
 Initialization and identifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1078,7 +1084,33 @@ flows).
 The sizing run synthesized the bank at 512 flows to 12,516 cells (see
 `Size`_), and the first synthesis of the derivative's patched RTL gave 12,547
 cells (run record Derivative trial at placement). The bank's outline follows
-from that synthesis at 54% and 1:2.
+from its synthesis at 54% and 1:2. Both levels are synthesized with the full
+adder barred, as in the 1,250 MHz grade, because ripples of full adders missed
+timing: the top's hop lanes on the top alone, and the bank's refill product in
+flat timing. The bank then synthesizes to 13,537 cells, and its outline grew
+from a die of 67.608 x 133.380 um to the one below (run records Derivative
+bank sign-off and Derivative top sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - ``die_area_um2``
+     - utilization
+   * - ``rce_bank``
+     - 68.472 x 135.000
+     - 66.312 x 132.840 (1:2)
+     - 9,243.7
+     - 54.2% at the floorplan, 58.2% routed
+   * - ``rce_top``
+     - 386.208 x 160.920 (2.4:1)
+     - 386.208 x 160.920
+     - 62,149
+     - 66.4% routed
+
+Both are within the die areas given above.
 
 Constraints and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1089,10 +1121,12 @@ The derivative has constraint files of its own,
 by the configurations ``rce_bank_f2048`` and ``rce_top_f2048``. Its first bank
 port budgets are derived by the method of the release's first set at 840 ps
 from its own distances, with a skew term of 57 ps, and may be changed once
-from the flat timing of its own routed levels (Port budgets, Bank ports of
-the derivative of 2,048 flows). The release's constraints and budgets are
-unchanged. A layout script may change for the derivative only where releases
-1.0 to 1.2 still rebuild to the final layouts of run release-3.
+from the flat timing of its own routed levels (Port budgets, Bank ports of the
+derivative of 2,048 flows). They were changed once, from the flat timing of
+run f2048-flat-1, and the signed-off levels hold every delay within them (run
+record Derivative flat timing and rebudget). The release's constraints and
+budgets are unchanged. A layout script may change for the derivative only
+where releases 1.0 to 1.2 still rebuild to the final layouts of run release-3.
 
 Scan
 ----

@@ -135,7 +135,7 @@ Power at the workload
      - 38.6 mW
      - 49.6 mW
    * - the top's own cells and memories
-     - 27.2 mW
+     - 27.4 mW
      - 27.1 mW
    * - engine
      - 181.6 mW

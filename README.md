@@ -30,34 +30,37 @@ layouts of releases 1.0 and 1.1 and of the grade from a clean checkout of
 commit c4a7f10, equal to those of runs release-2, grade-bank-2 and
 grade-top-5, and signed them off again. The release 1.1 column gives the
 figure of release 1.0 in parentheses where ECO 1 moved it. The derivative's
-column holds only figures from its own run records.
+column is that of its signed-off bank and top (runs f2048-bank-4 and
+f2048-top-5, layouts of commit 2ffcb5a) and of their flat timing (run
+f2048-flat-2). Its placed cells leave out the tap cells, as the other columns
+do.
 
 | target | required | release 1.1 | run, commit | 1,250 MHz grade | run | 2,048-flow derivative | run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | core clock | 1.19 GHz; grade 1.25 GHz; derivative 1.19 GHz | 0.840 ns |  | 0.800 ns |  | 0.840 ns |  |
-| event rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a | 1.0000 | grade-top-5 |  |  |
-| query rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a | 1.0000 | grade-top-5 |  |  |
-| pacing answer latency | at most 9 cycles | 7 | top-signoff-4, 81f1d4a | 7 | grade-top-5 |  |  |
-| rate loop | at most 18 cycles | 16 | bank-signoff-4, 43bfc92 | 16 | grade-bank-2 |  |  |
-| bank setup slack, SS, extracted | at least 0 | +24.2 ps (release 1.0: +25.3 ps) | release-2, eb15190 | +28.0 ps | grade-bank-2 |  |  |
-| bank hold slack, FF, extracted | at least 0 | +6.7 ps | release-2, eb15190 | +6.4 ps | grade-bank-2 |  |  |
-| top setup slack, SS, extracted | at least 0 | +16.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) | +12.5 ps | grade-top-5 |  |  |
-| top hold slack, FF, extracted | at least 0 | +6.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) | +7.7 ps | grade-top-5 |  |  |
-| query inputs at the top, setup SS and hold FF | at least 0 |  |  | +11.6 ps and +17.0 ps | grade-top-5 (make interface-timing) |  |  |
-| flat timing across both levels | setup and hold met at SS and FF | setup +19.2 ps SS, +151.3 ps FF; hold +6.8 ps FF, +26.4 ps SS; both modes | release-2, eb15190 (release 1.0: rebudget-1, 237ac9c) | setup +3.4 ps SS, +125.5 ps FF; hold +6.9 ps FF, +28.3 ps SS; both modes | grade-flat-2 |  |  |
-| bank port budgets | one set, one rebudget, held at all four instances | 0 of 68 delays outside their budget; least margin 6.2 ps | rebudget-1, 237ac9c | first set of the grade, not changed; 0 of 68 delays outside it | grade-flat-2 |  |  |
-| static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.21% (2.63% added) | release-2, eb15190 | bank 0.43%, top 2.32% (2.75% added) | grade-bank-2, grade-top-5 |  |  |
-| power at the workload | bank at most 39.0 mW, engine at most 184 mW (ECO 1 goals); grade and derivative none | bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW) | release-2, eb15190 | bank 40.5 mW, engine 191.0 mW | grade-bank-2, grade-top-5 |  |  |
-| bank means against the top's | within 15 ps | -10.4 to -8.1 ps at SS, -13.3 to -6.7 ps at FF | own checks (make own-checks), c9792a7 | +3.5 to +10.6 ps at SS, +7.3 to +11.7 ps at FF | own checks, grade-top-5 |  |  |
-| port registers against their level's mean | within 42 ps; grade 40 ps | bank 3.4 ps, top 14.2 ps | bank-signoff-4, top-signoff-4 | bank 3.4 ps, top 11.1 ps | grade-bank-2, grade-top-5 |  |  |
-| SLVT share | at most 35% | bank 10.6%, top 7.2% | own checks (make own-checks), c9792a7 | bank 8.6%, top 9.1% | own checks, grade-top-5 |  |  |
-| bank outline | 1:2, 54% at RTL freeze; derivative die at most 9,300 um2 | 57.888 x 113.940 um die (6,595.8 um2), 54.3% at floorplan, 59.6% routed | bank-signoff-4 | same outline, 62.3% routed | grade-bank-2 |  |  |
-| top outline | about 2.4:1, channels at most 12 um; derivative die at most 63,000 um2 | 335.664 x 139.860 um (46,946 um2), channels 10.8 um, 65.2% | top-signoff-4 | same outline and channels, 65.5% | grade-top-5 |  |  |
-| bank cells | 21,000 estimated, 28,000 at most | 12,136 synthesized, 13,530 placed (release 1.0: 12,116 and 13,472) | release-2, eb15190 (release 1.0: bank-signoff-4) | 13,111 synthesized, 15,026 placed | grade-bank-2 |  |  |
-| top cells of its own | 15,000 estimated, 30,000 at most | 11,705 synthesized, 16,910 placed | release-2, eb15190 (same layout as top-signoff-4) | 13,837 synthesized, 18,382 placed | grade-top-5 |  |  |
-| coverage, lines and branches | 90% | bank 99.3% and 99.2%, top 99.2% and 98.7% | bank-signoff-4, top-signoff-4 | bank 99.3% and 99.2%, top 99.2% and 98.7% | grade-bank-2, grade-top-5 |  |  |
-| mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20 (release 1.0: bank 28 and 19, top 29 and 19) | mutants-2, mutants-1 | bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | grade-bank-2, grade-top-5 |  |  |
-| hold cells at the top |  | 382 behind the inputs (was 802), of 1,097 in all | top-hold-1, 81f1d4a | 1,032 in all | grade-top-5 |  |  |
+| event rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a | 1.0000 | grade-top-5 | 1.0000 | f2048-top-5 |
+| query rate | 1.0 a cycle | 1.0000 | top-signoff-4, 81f1d4a | 1.0000 | grade-top-5 | 1.0000 | f2048-top-5 |
+| pacing answer latency | at most 9 cycles | 7 | top-signoff-4, 81f1d4a | 7 | grade-top-5 | 7 | f2048-top-5 |
+| rate loop | at most 18 cycles | 16 | bank-signoff-4, 43bfc92 | 16 | grade-bank-2 | 16 | f2048-bank-4 |
+| bank setup slack, SS, extracted | at least 0 | +24.2 ps (release 1.0: +25.3 ps) | release-2, eb15190 | +28.0 ps | grade-bank-2 | +25.3 ps | f2048-bank-4 |
+| bank hold slack, FF, extracted | at least 0 | +6.7 ps | release-2, eb15190 | +6.4 ps | grade-bank-2 | +7.8 ps | f2048-bank-4 |
+| top setup slack, SS, extracted | at least 0 | +16.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) | +12.5 ps | grade-top-5 | +11.5 ps | f2048-top-5 |
+| top hold slack, FF, extracted | at least 0 | +6.9 ps | release-2, eb15190 (release 1.0: top-signoff-4) | +7.7 ps | grade-top-5 | +8.0 ps | f2048-top-5 |
+| query inputs at the top, setup SS and hold FF | at least 0 |  |  | +11.6 ps and +17.0 ps | grade-top-5 (make interface-timing) | +14.1 ps and +21.1 ps | f2048-top-5 (make interface-timing) |
+| flat timing across both levels | setup and hold met at SS and FF | setup +19.2 ps SS, +151.3 ps FF; hold +6.8 ps FF, +26.4 ps SS; both modes | release-2, eb15190 (release 1.0: rebudget-1, 237ac9c) | setup +3.4 ps SS, +125.5 ps FF; hold +6.9 ps FF, +28.3 ps SS; both modes | grade-flat-2 | setup +5.9 ps SS, +136.2 ps FF; hold +8.1 ps FF, +28.2 ps SS; both modes | f2048-flat-2 |
+| bank port budgets | one set, one rebudget, held at all four instances | 0 of 68 delays outside their budget; least margin 6.2 ps | rebudget-1, 237ac9c | first set of the grade, not changed; 0 of 68 delays outside it | grade-flat-2 | first set and one rebudget (from run f2048-flat-1); 0 of 68 delays outside the rebudget; least margin 7.3 ps | f2048-flat-2 |
+| static drop | 3% in all: 0.5% bank, 2.5% top | bank 0.42%, top 2.21% (2.63% added) | release-2, eb15190 | bank 0.43%, top 2.32% (2.75% added) | grade-bank-2, grade-top-5 | bank 0.29%, top 2.00% (2.29% added) | f2048-bank-4, f2048-top-5 |
+| power at the workload | bank at most 39.0 mW, engine at most 184 mW (ECO 1 goals); grade and derivative none | bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW) | release-2, eb15190 | bank 40.5 mW, engine 191.0 mW | grade-bank-2, grade-top-5 | bank 49.6 mW, engine 225.6 mW | f2048-bank-4, f2048-top-5 |
+| bank means against the top's | within 15 ps | -10.4 to -8.1 ps at SS, -13.3 to -6.7 ps at FF | own checks (make own-checks), c9792a7 | +3.5 to +10.6 ps at SS, +7.3 to +11.7 ps at FF | own checks, grade-top-5 | -12.8 to +2.4 ps at SS, -14.0 to +6.7 ps at FF | own checks, f2048-top-5 |
+| port registers against their level's mean | within 42 ps; grade 40 ps | bank 3.4 ps, top 14.2 ps | bank-signoff-4, top-signoff-4 | bank 3.4 ps, top 11.1 ps | grade-bank-2, grade-top-5 | bank 1.7 ps, top 6.0 ps | f2048-bank-4, f2048-top-5 |
+| SLVT share | at most 35% | bank 10.6%, top 7.2% | own checks (make own-checks), c9792a7 | bank 8.6%, top 9.1% | own checks, grade-top-5 | bank 5.9%, top 7.6% | own checks, f2048-top-5 |
+| bank outline | 1:2, 54% at RTL freeze; derivative die at most 9,300 um2 | 57.888 x 113.940 um die (6,595.8 um2), 54.3% at floorplan, 59.6% routed | bank-signoff-4 | same outline, 62.3% routed | grade-bank-2 | 68.472 x 135.000 um die (9,243.7 um2), 54.2% at floorplan, 58.2% routed | f2048-bank-4 |
+| top outline | about 2.4:1, channels at most 12 um; derivative die at most 63,000 um2 | 335.664 x 139.860 um (46,946 um2), channels 10.8 um, 65.2% | top-signoff-4 | same outline and channels, 65.5% | grade-top-5 | 386.208 x 160.920 um (62,149 um2), channels 10.776 to 10.824 um, 66.4% | f2048-top-5 |
+| bank cells | 21,000 estimated, 28,000 at most | 12,136 synthesized, 13,530 placed (release 1.0: 12,116 and 13,472) | release-2, eb15190 (release 1.0: bank-signoff-4) | 13,111 synthesized, 15,026 placed | grade-bank-2 | 13,537 synthesized, 15,126 placed | f2048-bank-4 |
+| top cells of its own | 15,000 estimated, 30,000 at most | 11,705 synthesized, 16,910 placed | release-2, eb15190 (same layout as top-signoff-4) | 13,837 synthesized, 18,382 placed | grade-top-5 | 12,761 synthesized, 17,330 placed | f2048-top-5 |
+| coverage, lines and branches | 90% | bank 99.3% and 99.2%, top 99.2% and 98.7% | bank-signoff-4, top-signoff-4 | bank 99.3% and 99.2%, top 99.2% and 98.7% | grade-bank-2, grade-top-5 | bank 99.3% and 99.2%, top 99.2% and 98.8% | f2048-bank-4, f2048-top-5 |
+| mutants caught | 85% and 70% | ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20 (release 1.0: bank 28 and 19, top 29 and 19) | mutants-2, mutants-1 | bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | grade-bank-2, grade-top-5 | bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | f2048-bank-4, f2048-top-5 |
+| hold cells at the top |  | 382 behind the inputs (was 802), of 1,097 in all | top-hold-1, 81f1d4a | 1,032 in all | grade-top-5 | not counted |  |
 
 Paths through the memories and the memories' power rest on typical-only
 views and stated figures, so those figures are estimates. The flow's
@@ -73,9 +76,15 @@ SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all six
 configurations, every own check passed and nothing was pending (run
 release-3).
 
-In progress. The 2,048-flow derivative (release 1.3) is built from the
-sources of release 1.1 and its own patches, with configurations
-`rce_bank_f2048` and `rce_top_f2048` in `build/f2048`. It is not signed off.
+Signed off at both levels. The 2,048-flow derivative, to be release 1.3, is
+built from the sources of release 1.1 and its own patches, with configurations
+`rce_bank_f2048` and `rce_top_f2048` in `build/f2048`. Both gave `SIGNOFF
+PASS` on the layouts of commit 2ffcb5a (runs f2048-bank-4 and f2048-top-5),
+and the flat timing of the two levels met every bank port budget after the
+single rebudget (run f2048-flat-2).
+
+The release run of 1.3, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout, is still to be recorded.
 
 Open in release 1.2 (Releases, Open items):
 
@@ -94,6 +103,22 @@ Open in release 1.2 (Releases, Open items):
   the specification's derivation and the reduced-width test, and no run
   reaches it.
 
+Open in the derivative:
+
+- Bank mutants 1, 9, 13 and 99 and top mutants 92 and 93 change only the
+  scrubber. The full-width benches cannot show them, and the scrubber test
+  at `TIME_BITS` 15 catches every one, but sign-off cannot run that test
+  (run record Derivative function checks).
+- Top mutants 17 and 103 change no output and were not proved equivalent
+  (run record Derivative function checks). A proof of the release's two
+  such mutants is under way (run record Mutants of the top's draw).
+- Flat setup slack at SS is 5.9 ps, on the top's hop lane, which sign-off
+  reads at 11.5 ps on the top alone. The difference was not traced path by
+  path (run f2048-flat-2).
+- The DRC deck checked 36 of the bank's 98 windows and 133 of the top's 663,
+  and the windows outside that draw were not run (runs f2048-bank-4 and
+  f2048-top-5).
+
 ## Building
 
 The flow needs the tools that the README in `tools/` lists with their
@@ -102,12 +127,13 @@ judges every level. `build/` holds every result.
 
 | command | result |
 |---|---|
-| `make` | both levels to GDS with ECO 1 and in the grade, and the hand-off views of release 1.1 in `build/handoff/release-1.1` and of the grade in `build/handoff/grade-1250`: GDS, bank LEF and Liberty, netlists, SPEF, stand-alone SDC, flat timing reports, budget record and a manifest |
-| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, ECO 1 on them, the check of those layouts against run release-2, the 1,250 MHz grade to GDS, `signoff` on all six configurations (each level as released, with ECO 1 and in the grade), and the own checks on the ECO layouts and on the grade's |
+| `make` | both levels to GDS with ECO 1, in the grade and in the derivative, and the hand-off views of release 1.1 in `build/handoff/release-1.1`, of the grade in `build/handoff/grade-1250` and of the derivative in `build/handoff/f2048`: GDS, bank LEF and Liberty, netlists, SPEF, stand-alone SDC, flat timing reports, budget record and a manifest |
+| `make signoff` | both levels of release 1.0 from a clean checkout to GDS, ECO 1 on them, the 1,250 MHz grade to GDS, the check of the layouts of releases 1.0 to 1.2 against run release-3, the derivative to GDS, `signoff` on all eight configurations (each level as released, with ECO 1, in the grade and in the derivative), and the own checks on the ECO layouts, the grade's and the derivative's |
 | `make grade` | the 1,250 MHz grade in `build/grade1250`: `grade-bank`, `grade-views` and `grade-top`, the bank and top to GDS on the grade's constraints and settings |
 | `make gds LEVEL=... GRADE=_1250 BUILD=build/grade1250` | one level of the grade; any own check takes `GRADE=_1250 BUILD=build/grade1250` likewise |
 | `make f2048` | the 2,048-flow derivative in `build/f2048`: `f2048-source` (release 1.1's sources with the patches of `f2048/` in `build/f2048/source`), `f2048-bank`, `f2048-views` and `f2048-top` |
 | `make gds LEVEL=... GRADE=_f2048 BUILD=build/f2048` | one level of the derivative |
+| `make f2048-scrubber`, `f2048-scrubber-fails`, `f2048-check-floorplan`, `f2048-equivalence` | the derivative's scrubber test at `TIME_BITS` 15 and its failing case on the release 1.0 scrubber, the floorplan check of its bank, and its bank netlist proved equal to the RTL |
 | `make interface-timing LEVEL=rce_top` | setup and hold of the top's feedback, query and answer interfaces at SS, TT and FF on the final layout |
 | `make eco` | ECO 1: the patched sources in `build/eco1/source`, their synthesis, the patch in the routed bank, its views and the top on it, in `build/eco1` |
 | `make eco-equivalence`, `eco-scrubber`, `eco-image` | the ECO bank's netlist proved equal to the patched RTL, the patched scrubber test at reduced widths, the ECO bank's picture |
@@ -133,7 +159,11 @@ checks of the two ECO configurations, the patched scrubber test with its
 failing case on the release 1.0 scrubber, the ECO patch generation, the
 design and bench checks of the two grade configurations, and the grade's
 bank through placement with the equivalence of its placed netlist and
-sign-off's early run, and closes with the count of passed and failed steps.
+sign-off's early run. For the derivative it runs the lock, design and bench
+checks of both configurations, the scrubber test with its failing case, and
+the bank through placement with the floorplan check and its failing case,
+equivalence of the placed netlist and sign-off's early run. It closes with
+the count of passed and failed steps.
 The patch generator needs `z3`, which `.ci/run` installs.
 
 ## Records
