@@ -504,6 +504,7 @@ compare-sdc:
 	done; done
 
 include eco/eco.mk
+include tests/mutants/mutants.mk
 include flow/grade.mk
 
 include f2048/f2048.mk

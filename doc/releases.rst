@@ -128,7 +128,8 @@ These items stay open in release 1.2. None of them is a failed check.
   on the same RTL (run record Mutants of the ECO 1 bank). The reduced-width
   scrubber test catches the scrubber's two, and the other two (a clock
   gate's test enable stuck at 1, and the event buffer's ``issue`` stuck at 1
-  in ``u_bank2``) were not run by hand.
+  in ``u_bank2``) were not run by hand. Both were run by hand for release
+  1.3, and both change no output (run record Survivors 7 and 102 of the top).
 * The DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
   top's 476 in each sign-off run. Two more draws (``--seed 2`` and ``--seed
   3``) passed at both levels of release 1.0 and of the grade (runs

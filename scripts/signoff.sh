@@ -53,6 +53,7 @@ step "flat timing fails on a missing instance or check" make --no-print-director
 step "own targets" make --no-print-directory own-checks CHECK_STAGE=final BUILD=$eco
 step "own targets fail on bad inputs" make --no-print-directory own-checks-fail
 step "power and drop by rail" make --no-print-directory eco-power-record
+step "top survivors 7 and 102 change no output" make --no-print-directory mutants-proof
 
 # 1,250 MHz grade
 grade=build/grade1250

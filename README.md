@@ -90,8 +90,10 @@ Open in release 1.2 (Releases, Open items):
 
 - Mutants in the scrubber, its read enables and the cadence survive the
   full-width benches and are caught only by the reduced-width scrubber test,
-  which sign-off does not run. Some of the top's were not run by hand (run
-  record Mutants of the ECO 1 bank).
+  which sign-off does not run (run record Mutants of the ECO 1 bank). The
+  top's survivors 7 and 102 change no output, as proofs at their modules and
+  the top's outputs in every bench run show, and stay survivors in sign-off's
+  own count (run record Survivors 7 and 102 of the top).
 - The DRC deck checks a draw of windows in each sign-off run, and the windows
   that no draw took were not run.
 - Sign-off's comparison of the bank's RTL and netlist rests on random
@@ -109,9 +111,12 @@ Open in the derivative:
   scrubber. The full-width benches cannot show them, and the scrubber test
   at `TIME_BITS` 15 catches every one, but sign-off cannot run that test
   (run record Derivative function checks).
-- Top mutants 17 and 103 change no output and were not proved equivalent
-  (run record Derivative function checks). A proof of the release's two
-  such mutants is under way (run record Mutants of the top's draw).
+- Top mutants 17 (the upper half's read enable held high) and 103 (the
+  event pipeline's utilization register loaded in every cycle) change no
+  output in any bench run and were not proved equivalent by sign-off (run
+  record Derivative function checks). Mutant 103 is the release's 102 in the
+  same module, proved at the release's widths (run record Survivors 7 and 102
+  of the top). Mutant 17 has no proof.
 - Flat setup slack at SS is 5.9 ps, on the top's hop lane, which sign-off
   reads at 11.5 ps on the top alone. The difference was not traced path by
   path (run f2048-flat-2).
