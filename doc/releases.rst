@@ -26,10 +26,32 @@ checks.
      - c4a7f10
      - release 1.1 and the 1,250 MHz grade (0.800 ns)
      - release-3
+   * - 1.3
+     - 4623768
+     - release 1.2 and the derivative of 2,048 flows (0.840 ns)
+     - release-4
 
-Release 1.3 adds the derivative of 2,048 flows, built from the sources of
-release 1.1 with a patch of its own (specification, Derivative of 2,048
-flows).
+Release 1.3
+-----------
+
+Release 1.3 is commit 4623768. It adds the derivative of 2,048 flows, built
+from the sources of release 1.1 with a patch of its own (specification,
+Derivative of 2,048 flows), with configurations ``rce_bank_f2048`` and
+``rce_top_f2048``. From a clean checkout of it, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt releases 1.0 to 1.2 with final layouts equal
+to those of run release-3, built the derivative with final layouts equal to
+those of its signed-off runs f2048-bank-4 and f2048-top-5, and gave ``SIGNOFF
+PASS`` with the release bars on all eight configurations. Every own check
+passed (60 steps, 0 failed) and the hand-off views of the three products were
+written, with nothing pending (run release-4, 63 minutes, record Release
+1.3). ``runs/release-4.layouts.sha256`` holds the hashes of all eight final
+DEFs.
+
+The derivative's bank signed off with setup 25.3 ps and hold 7.8 ps, and its
+top with 11.5 ps and 8.0 ps, at 0.840 ns. Flat timing of the two levels met
+setup and hold at SS and FF in both modes, with 5.9 ps of setup at SS, and
+every bank port within the budgets of its single rebudget. The engine takes
+225.6 mW at the workload, 49.6 mW a bank, and has no power goal.
 
 Release 1.2
 -----------

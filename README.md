@@ -70,23 +70,19 @@ entry holds to the bank's layout. Flat timing is the project's own check.
 
 ## Status
 
-Closed. Release 1.2 (commit c4a7f10), which is release 1.1 and the
-1,250 MHz grade, is signed off. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release` gave `SIGNOFF PASS` with the release bars on all six
-configurations, every own check passed and nothing was pending (run
-release-3).
+Closed. Release 1.3 is commit 4623768: release 1.1, the 1,250 MHz grade and
+the 2,048-flow derivative. From a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` rebuilt releases 1.0 to 1.2 with final layouts equal
+to those of run release-3, built the derivative, and gave `SIGNOFF PASS` with
+the release bars on all eight configurations. Every own check passed (60
+steps, 0 failed), the hand-off views of the three products were written, and
+nothing was pending (run release-4, 63 minutes). The derivative's layouts are
+those of its signed-off runs f2048-bank-4 and f2048-top-5, and its flat timing
+met every bank port budget after the single rebudget (run f2048-flat-2).
+Later commits add records, documents and the proof step of the top's
+survivors 7 and 102, which passed on its own at commit 07655a7.
 
-Signed off at both levels. The 2,048-flow derivative, to be release 1.3, is
-built from the sources of release 1.1 and its own patches, with configurations
-`rce_bank_f2048` and `rce_top_f2048` in `build/f2048`. Both gave `SIGNOFF
-PASS` on the layouts of commit 2ffcb5a (runs f2048-bank-4 and f2048-top-5),
-and the flat timing of the two levels met every bank port budget after the
-single rebudget (run f2048-flat-2).
-
-The release run of 1.3, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout, is still to be recorded.
-
-Open in release 1.2 (Releases, Open items):
+Open in releases 1.1 and 1.2 (Releases, Open items):
 
 - Mutants in the scrubber, its read enables and the cadence survive the
   full-width benches and are caught only by the reduced-width scrubber test,
