@@ -25,10 +25,10 @@ and the items left open.
 
 ## Targets and results
 
-Each figure names the run that measured it. Run release-3 rebuilt the
-layouts of releases 1.0 and 1.1 and of the grade from a clean checkout of
-commit c4a7f10, equal to those of runs release-2, grade-bank-2 and
-grade-top-5, and signed them off again. The release 1.1 column gives the
+Each figure names the run that measured it. Runs release-3 and release-4
+rebuilt the layouts of releases 1.0 and 1.1 and of the grade from clean
+checkouts, equal to those of runs release-2, grade-bank-2 and grade-top-5, and
+run release-4 also the derivative's, and signed them off again. The release 1.1 column gives the
 figure of release 1.0 in parentheses where ECO 1 moved it. The derivative's
 column is that of its signed-off bank and top (runs f2048-bank-4 and
 f2048-top-5, layouts of commit 2ffcb5a) and of their flat timing (run
@@ -173,7 +173,7 @@ The patch generator needs `z3`, which `.ci/run` installs.
 overflow, DRC count and area. A short record in `runs/` explains each run
 that decided something, with excerpts of the sign-off reports.
 `runs/signoff.csv` holds the recorded figures of the signed-off
-configurations. `runs/release-2.layouts.sha256` holds the hashes of the
-final layouts of run release-2, which `make signoff` holds the rebuilt
-releases to, and `runs/release-3.layouts.sha256` those of all six final
-layouts of run release-3.
+configurations. `runs/release-3.layouts.sha256` holds the hashes of the six
+final layouts of run release-3, which `make signoff` holds releases 1.0 to
+1.2 to, `runs/release-2.layouts.sha256` those of the four of run release-2,
+and `runs/release-4.layouts.sha256` those of all eight of run release-4.
