@@ -504,7 +504,11 @@ compare-sdc:
 	done; done
 
 include eco/eco.mk
+-include eco/eco2.mk
 include tests/mutants/mutants.mk
 include flow/grade.mk
 
 include f2048/f2048.mk
+
+-include flow/spare.mk
+-include tests/spares/spares.mk
