@@ -2,8 +2,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL ?= rce_bank
-# speed grade suffix, empty or _1250
+# product suffix of a grade or derivative, empty for the release
 GRADE ?=
+# constraints of a product, the release's where its settings clear this
+SDC_SUFFIX = $(GRADE)
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -32,8 +34,8 @@ STITCH_TCL = $(or $(STITCH_TCL_$(LEVEL)),flow/scan_stitch.tcl)
 CTS_TCL = $(or $(CTS_TCL_$(LEVEL)),flow/cts.tcl)
 ROUTE_TCL = $(or $(ROUTE_TCL_$(LEVEL)),flow/route.tcl)
 FINISH_TCL = $(or $(FINISH_TCL_$(LEVEL)),flow/finish.tcl)
-SDC = constraints/$(LEVEL)$(GRADE).func.sdc
-SHIFT_SDC = constraints/$(LEVEL)$(GRADE).shift.sdc
+SDC = constraints/$(LEVEL)$(SDC_SUFFIX).func.sdc
+SHIFT_SDC = constraints/$(LEVEL)$(SDC_SUFFIX).shift.sdc
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "rtl/" in f))' designs/$(LEVEL)$(GRADE).json)
 
 # slow corner libraries, first Vt gives flops and clock buffers
@@ -77,7 +79,7 @@ $(LEVEL_DIR)/pdn.stamp: $(LEVEL_DIR)/floorplan.odb FORCE
 $(LEVEL_DIR)/scan.stamp: $(LEVEL_DIR)/pdn.odb FORCE
 	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/pdn.odb $(SCAN_TCL) flow/open.tcl
 $(LEVEL_DIR)/place.stamp: $(LEVEL_DIR)/scan.odb FORCE
-	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/scan.odb $(PLACE_TCL) $(REPAIR_HOOK) $(STITCH_TCL) flow/open.tcl $(SDC)
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/scan.odb $(PLACE_TCL) $(SPARE_TCL) $(REPAIR_HOOK) $(STITCH_TCL) flow/open.tcl $(SDC)
 
 $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.stamp
 	$(synth_command) > $(LEVEL_DIR)/synth.log 2>&1 || (tail -30 $(LEVEL_DIR)/synth.log; exit 1)
@@ -316,7 +318,7 @@ flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.txt $(FLAT_DIR)/*.rpt
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_SDC=constraints/rce_top$(GRADE).$$mode.sdc \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_SDC=constraints/rce_top$(SDC_SUFFIX).$$mode.sdc \
 	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) FLAT_UNCERTAINTY="$(FLAT_UNCERTAINTY)" \
 	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
 	  FLAT_CLOCKS=$(FLAT_CLOCKS_$(CHECK_STAGE)) FLAT_OUT=$(FLAT_DIR)/$${mode}_$${corner}.txt \
@@ -324,13 +326,13 @@ flat-timing: $(CHECK_VIEWS_$(CHECK_STAGE))
 	  || { rm -f $(FLAT_DIR)/$${mode}_$${corner}.txt; tail -5 $(FLAT_DIR)/$${mode}_$${corner}.log; exit 1; }; \
 	done; done
 	python3 scripts/flat_table.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	  --budgets constraints/rce_bank$(GRADE).func.sdc constraints/rce_bank$(GRADE).shift.sdc | tee $(FLAT_DIR)/summary.txt
+	  --budgets constraints/rce_bank$(SDC_SUFFIX).func.sdc constraints/rce_bank$(SDC_SUFFIX).shift.sdc | tee $(FLAT_DIR)/summary.txt
 
 # a flat run without one bank instance, or without its hold lines, or against a budget cut short, must fail the table
 flat-timing-fails:
 	mkdir -p $(CASES_DIR)/flat_missing_bank $(CASES_DIR)/flat_missing_hold
-	sed -f tests/cases/short_query_budget.sed constraints/rce_bank$(GRADE).func.sdc > $(CASES_DIR)/short_query_budget.sdc
-	cmp -s constraints/rce_bank$(GRADE).func.sdc $(CASES_DIR)/short_query_budget.sdc && { echo "flat-timing-fails: the edit matched nothing"; exit 1; } || true
+	sed -f tests/cases/short_query_budget.sed constraints/rce_bank$(SDC_SUFFIX).func.sdc > $(CASES_DIR)/short_query_budget.sdc
+	cmp -s constraints/rce_bank$(SDC_SUFFIX).func.sdc $(CASES_DIR)/short_query_budget.sdc && { echo "flat-timing-fails: the edit matched nothing"; exit 1; } || true
 	for run in $(FLAT_DIR)/*_*.txt; do \
 	  grep -v ' u_bank2 ' $$run > $(CASES_DIR)/flat_missing_bank/$$(basename $$run); \
 	  grep -v ' hold ' $$run > $(CASES_DIR)/flat_missing_hold/$$(basename $$run); \
@@ -339,7 +341,7 @@ flat-timing-fails:
 	$(call expect_failure,flat table without u_bank2,python3 scripts/flat_table.py $(CASES_DIR)/flat_missing_bank,flat_missing_bank,no clock mean of u_bank2) \
 	$(call expect_failure,flat table without hold,python3 scripts/flat_table.py $(CASES_DIR)/flat_missing_hold,flat_missing_hold,no design hold line) \
 	$(call expect_failure,flat table against a short query budget,python3 scripts/flat_table.py $(FLAT_DIR) \
-	  --budgets $(CASES_DIR)/short_query_budget.sdc constraints/rce_bank$(GRADE).shift.sdc,short_query_budget,pq_flow at u_bank.: max delay .* outside its budget of 200 ps) \
+	  --budgets $(CASES_DIR)/short_query_budget.sdc constraints/rce_bank$(SDC_SUFFIX).shift.sdc,short_query_budget,pq_flow at u_bank.: max delay .* outside its budget of 200 ps) \
 	exit $$failed
 
 # the targets that sign-off does not measure, on each level's layout
@@ -368,7 +370,7 @@ own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	for mode in func shift; do for corner in SS FF; do \
 	  echo "== clocks in $$mode mode at $$corner"; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" \
-	  FLAT_SDC=constraints/rce_top$(GRADE).$$mode.sdc LIMIT_SDCS=constraints/rce_bank$(GRADE).$$mode.sdc \
+	  FLAT_SDC=constraints/rce_top$(SDC_SUFFIX).$$mode.sdc LIMIT_SDCS=constraints/rce_bank$(SDC_SUFFIX).$$mode.sdc \
 	  TOP_NETLIST=$(NETLIST_rce_top) BANK_NETLIST=$(NETLIST_rce_bank) FLAT_CLOCKS=propagated \
 	  TOP_SPEF=$(call spef_$(CHECK_STAGE),rce_top,$${corner}) BANK_SPEF=$(call spef_$(CHECK_STAGE),rce_bank,$${corner}) \
 	  $(call check_layout,$(CHECKS_DIR)/own/clocks_$${mode}_$${corner}.log,scripts/check_clocks.tcl) \
@@ -455,8 +457,8 @@ handoff-views:
 	  $(call handoff_view,rce_top.gds,$(call handoff_writer,2) (scripts/gds_merge.py),$(BUILD)/rce_top/final.def $(BUILD)/rce_bank/final.gds) \
 	  $(foreach level,rce_bank rce_top,$(foreach file,v spef,$(call handoff_view,$(level).$(file),$(HANDOFF_SOURCE_$(level)),$(BUILD)/$(level)/final.$(file)))) \
 	  $(foreach view,rce_bank.lef rce_bank_ss.lib rce_bank_tt.lib rce_bank_ff.lib,$(call handoff_view,$(view),$(call handoff_writer,3) (flow/top/abstract.tcl),$(BANK_VIEWS)/$(view))) \
-	  $(foreach level,rce_bank rce_top,$(foreach mode,func shift,$(call handoff_view,$(level).$(mode).sdc,make standalone-sdc LEVEL=$(level) (scripts/clock_reference.tcl and scripts/handoff_sdc.py),constraints/$(level)$(GRADE).$(mode).sdc $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef))) \
-	  $(call handoff_view,flat/*,make flat-timing CHECK_STAGE=final (scripts/flat_timing.tcl and scripts/flat_table.py),$(BUILD)/rce_top/final.v $(BUILD)/rce_top/final.spef $(BUILD)/rce_bank/final.v $(BUILD)/rce_bank/final.spef constraints/rce_top$(GRADE).func.sdc constraints/rce_top$(GRADE).shift.sdc) \
+	  $(foreach level,rce_bank rce_top,$(foreach mode,func shift,$(call handoff_view,$(level).$(mode).sdc,make standalone-sdc LEVEL=$(level) (scripts/clock_reference.tcl and scripts/handoff_sdc.py),constraints/$(level)$(SDC_SUFFIX).$(mode).sdc $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.spef))) \
+	  $(call handoff_view,flat/*,make flat-timing CHECK_STAGE=final (scripts/flat_timing.tcl and scripts/flat_table.py),$(BUILD)/rce_top/final.v $(BUILD)/rce_top/final.spef $(BUILD)/rce_bank/final.v $(BUILD)/rce_bank/final.spef constraints/rce_top$(SDC_SUFFIX).func.sdc constraints/rce_top$(SDC_SUFFIX).shift.sdc) \
 	  $(call handoff_view,budgets.rst,committed document,doc/budgets.rst)
 	ls $(HANDOFF_DIR)
 
@@ -468,7 +470,7 @@ REFERENCE_LIBS_TT = $(TYPICAL_LIBS)
 REFERENCE_LIBS_FF = $(FAST_LIBS)
 define reference_session
 REFERENCE_LIBS="$(REFERENCE_LIBS_$(1))" REFERENCE_DB=$(LEVEL_DIR)/final.odb REFERENCE_SPEF=$(LEVEL_DIR)/final.spef \
-  REFERENCE_SDC=constraints/$(LEVEL)$(GRADE).$$mode.sdc REFERENCE_OUT=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt \
+  REFERENCE_SDC=constraints/$(LEVEL)$(SDC_SUFFIX).$$mode.sdc REFERENCE_OUT=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt \
   $(call check_layout,$(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).log,scripts/clock_reference.tcl) > /dev/null \
   || { rm -f $(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).txt; tail -5 $(REFERENCE_DIR)/$(LEVEL).$$mode.$(1).log; exit 1; };
 endef
@@ -478,7 +480,7 @@ standalone-sdc:
 	mkdir -p $(REFERENCE_DIR) $(HANDOFF_DIR)
 	for mode in func shift; do \
 	  $(foreach corner,$(REFERENCE_CORNERS),$(call reference_session,$(corner))) \
-	  python3 scripts/handoff_sdc.py constraints/$(LEVEL)$(GRADE).$$mode.sdc \
+	  python3 scripts/handoff_sdc.py constraints/$(LEVEL)$(SDC_SUFFIX).$$mode.sdc \
 	    $(foreach corner,$(REFERENCE_CORNERS),$(corner)=$(REFERENCE_DIR)/$(LEVEL).$$mode.$(corner).txt) \
 	    --generator "make standalone-sdc (scripts/clock_reference.tcl, scripts/handoff_sdc.py)" \
 	    --output $(HANDOFF_DIR)/$(LEVEL).$$mode.sdc || exit 1; \
@@ -493,7 +495,7 @@ compare-sdc:
 	@echo "$(LEVEL) mode corner: setup and hold of the design, inputs and outputs, committed then hand-off constraints (ps)"
 	@for mode in func shift; do for corner in $(REFERENCE_CORNERS); do \
 	  for kind in committed handoff; do \
-	    sdc=constraints/$(LEVEL)$(GRADE).$$mode.sdc; [ $$kind = handoff ] && sdc=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc; \
+	    sdc=constraints/$(LEVEL)$(SDC_SUFFIX).$$mode.sdc; [ $$kind = handoff ] && sdc=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc; \
 	    libs="$(REFERENCE_LIBS_SS)"; [ $$corner = TT ] && libs="$(REFERENCE_LIBS_TT)"; [ $$corner = FF ] && libs="$(REFERENCE_LIBS_FF)"; \
 	    REFERENCE_LIBS="$$libs" REFERENCE_DB=$(LEVEL_DIR)/final.odb REFERENCE_SPEF=$(LEVEL_DIR)/final.spef \
 	      COMPARE_SDC=$$sdc COMPARE_OUT=$(COMPARE_DIR)/$(LEVEL).$$mode.$$corner.$$kind.txt \

@@ -5,6 +5,11 @@ source flow/open.tcl
 global_placement -timing_driven -density 0.68
 estimate_parasitics -placement
 
+# spare cells of a product that has them
+if {[info exists ::env(SPARE_TCL)]} {
+  source $::env(SPARE_TCL)
+}
+
 # scan chains by location
 source flow/scan_stitch.tcl
 

@@ -6,6 +6,7 @@ set keyed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set band [expr {$y / $band_height}]
   if {$band % 2} {

@@ -48,6 +48,9 @@ dict for {name entry} $regions {
 
 # global placement, then chains by location
 global_placement -timing_driven -routability_driven -density 0.6
+if {[info exists ::env(SPARE_TCL)]} {
+  source $::env(SPARE_TCL)
+}
 source flow/top/scan_stitch.tcl
 
 # ports and the scan enable tree

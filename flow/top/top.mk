@@ -21,7 +21,7 @@ BLOCK_GDS_rce_top := $(BUILD)/rce_bank/final.gds
 
 # bank abstract, from the placed bank until it is routed
 BANK_SOURCE ?= $(BUILD)/rce_bank/final.odb
-BANK_SDC := constraints/rce_bank$(GRADE).func.sdc
+BANK_SDC = constraints/rce_bank$(SDC_SUFFIX).func.sdc
 .PHONY: bank-abstract
 bank-abstract: $(BANK_VIEWS)/rce_bank.lef
 
@@ -52,5 +52,5 @@ bank-views: $(BANK_VIEWS)/rce_bank.lef
 	cp $(BANK_VIEWS)/rce_bank.lef $(addprefix $(BANK_VIEWS)/,$(BANK_LIBERTY)) $(BANK_VIEW_COPIES)/
 
 # shared by the top's back-end stages
-STAGE_SOURCES_rce_top := flow/top/corners.tcl flow/top/reports.tcl flow/top/budgets.tcl $(BANK_SDC)
-export BANK_BUDGET_SDC := $(BANK_SDC)
+STAGE_SOURCES_rce_top = flow/top/corners.tcl flow/top/reports.tcl flow/top/budgets.tcl $(BANK_SDC)
+export BANK_BUDGET_SDC = $(BANK_SDC)
