@@ -13,4 +13,6 @@ set tree_bounds [dict get {
   rce_top_1250 {-max_skew 10 -max_slew 50}
   rce_bank_f2048 {-max_skew 30 -max_slew 60}
   rce_top_f2048 {-max_skew 20 -max_slew 50}
+  rce_bank_spare {-max_skew 30 -max_slew 60}
+  rce_top_spare {-max_skew 20 -max_slew 50}
 } $::env(LEVEL)$::env(GRADE)]
