@@ -55,6 +55,8 @@ for level in rce_bank rce_top; do
 done
 step "derivative scrubber at reduced widths" make --no-print-directory f2048-scrubber
 step "derivative cadence check fails on the release scrubber" make --no-print-directory f2048-scrubber-fails
+step "derivative register file clock gates by half" make --no-print-directory f2048-read-gates
+step "derivative gate check fails with the upper read held" make --no-print-directory f2048-read-gates-fails
 step "rce_bank derivative flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank GRADE=_f2048 BUILD=build/f2048
 step "rce_bank derivative floorplan and scan targets" make --no-print-directory f2048-check-floorplan
 step "derivative floorplan check fails on a closed channel" make --no-print-directory f2048-check-floorplan-fails

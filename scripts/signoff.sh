@@ -87,6 +87,8 @@ step "derivative rce_bank floorplan and scan targets" make --no-print-directory 
 step "derivative floorplan check fails on a closed channel" make --no-print-directory f2048-check-floorplan-fails
 step "derivative scrubber at reduced widths" make --no-print-directory f2048-scrubber
 step "derivative cadence check fails on the release scrubber" make --no-print-directory f2048-scrubber-fails
+step "derivative register file clock gates by half" make --no-print-directory f2048-read-gates
+step "derivative gate check fails with the upper read held" make --no-print-directory f2048-read-gates-fails
 for level in rce_bank rce_top; do
   step "derivative $level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
 done
