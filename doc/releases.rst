@@ -30,6 +30,12 @@ checks.
      - 4623768
      - release 1.2 and the derivative of 2,048 flows (0.840 ns)
      - release-4
+   * - 1.4
+     - open
+     - the spare base with ECO 2
+     - open
+
+Release 1.4 has no measured figures yet.
 
 Release 1.3
 -----------
@@ -47,11 +53,121 @@ written, with nothing pending (run release-4, 63 minutes, record Release
 1.3). ``runs/release-4.layouts.sha256`` holds the hashes of all eight final
 DEFs.
 
-The derivative's bank signed off with setup 25.3 ps and hold 7.8 ps, and its
-top with 11.5 ps and 8.0 ps, at 0.840 ns. Flat timing of the two levels met
-setup and hold at SS and FF in both modes, with 5.9 ps of setup at SS, and
-every bank port within the budgets of its single rebudget. The engine takes
-225.6 mW at the workload, 49.6 mW a bank, and has no power goal.
+Later commits add records, documents and one step of ``make signoff``, which
+proves that the top's survivors 7 and 102 change no output (``make
+mutants-proof``). That step passed when run on its own at commit 07655a7.
+
+The derivative's figures come from its signed-off bank and top (runs
+f2048-bank-4 and f2048-top-5, layouts of commit 2ffcb5a) and from their flat
+timing (run f2048-flat-2). It has die limits of its own and no power goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - derivative of 2,048 flows
+     - run
+   * - core clock
+     - 1.19 GHz
+     - 0.840 ns
+     -
+   * - event rate
+     - 1.0 a cycle
+     - 1.0000
+     - f2048-top-5
+   * - query rate
+     - 1.0 a cycle
+     - 1.0000
+     - f2048-top-5
+   * - pacing answer latency
+     - at most 9 cycles
+     - 7
+     - f2048-top-5
+   * - rate loop
+     - at most 18 cycles
+     - 16
+     - f2048-bank-4
+   * - bank setup slack, SS, extracted
+     - at least 0
+     - +25.3 ps
+     - f2048-bank-4
+   * - bank hold slack, FF, extracted
+     - at least 0
+     - +7.8 ps
+     - f2048-bank-4
+   * - top setup slack, SS, extracted
+     - at least 0
+     - +11.5 ps
+     - f2048-top-5
+   * - top hold slack, FF, extracted
+     - at least 0
+     - +8.0 ps
+     - f2048-top-5
+   * - query inputs at the top, setup at SS and hold at FF
+     - at least 0
+     - +14.1 ps and +21.1 ps
+     - f2048-top-5 (``make interface-timing``)
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +5.9 ps at SS and +136.2 ps at FF, hold +8.1 ps at FF and +28.2
+       ps at SS
+     - f2048-flat-2
+   * - bank port budgets
+     - one set, one rebudget, held at all four instances
+     - first set and one rebudget (from run f2048-flat-1), 0 of 68 delays
+       outside the rebudget, least margin 7.3 ps
+     - f2048-flat-2
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.29%, top 2.00% (2.29% added)
+     - f2048-bank-4, f2048-top-5
+   * - power at the workload
+     - none
+     - bank 49.6 mW, engine 225.6 mW
+     - f2048-bank-4, f2048-top-5
+   * - bank clock means against the top's
+     - within 15 ps
+     - -12.8 to +2.4 ps at SS, -14.0 to +6.7 ps at FF
+     - own checks on f2048-top-5
+   * - port registers against their level's mean
+     - within 42 ps
+     - bank 1.7 ps, top 6.0 ps
+     - f2048-bank-4, f2048-top-5
+   * - SLVT share
+     - at most 35%
+     - bank 5.9%, top 7.6%
+     - own checks on f2048-top-5
+   * - bank outline
+     - 1:2, 54% at RTL freeze, die at most 9,300 um2
+     - 68.472 x 135.000 um die (9,243.7 um2), 54.2% at floorplan, 58.2%
+       routed
+     - f2048-bank-4
+   * - top outline
+     - about 2.4:1, channels at most 12 um, die at most 63,000 um2
+     - 386.208 x 160.920 um (62,149 um2), channels 10.776 to 10.824 um,
+       66.4%
+     - f2048-top-5
+   * - bank cells
+     - 21,000 estimated, 28,000 at most
+     - 13,537 synthesized, 15,126 placed
+     - f2048-bank-4
+   * - top cells of its own
+     - 15,000 estimated, 30,000 at most
+     - 12,761 synthesized, 17,330 placed
+     - f2048-top-5
+   * - coverage, lines and branches
+     - 90%
+     - bank 99.3% and 99.2%, top 99.2% and 98.8%
+     - f2048-bank-4, f2048-top-5
+   * - mutants caught
+     - 85% and 70%
+     - bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+     - f2048-bank-4, f2048-top-5
+   * - hold cells at the top
+     -
+     - not counted
+     -
 
 Release 1.2
 -----------
@@ -78,6 +194,115 @@ that the grade allows was not used (run grade-flat-2). The release run
 rebuilt the grade's layouts with the same final DEFs
 (``runs/release-3.layouts.sha256``).
 
+The grade's figures come from its signed-off bank and top (runs grade-bank-2
+and grade-top-5) and from their flat timing (run grade-flat-2). Where its
+limits differ from those of release 1.1, the grade's own are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - 1,250 MHz grade
+     - run
+   * - core clock
+     - 1.25 GHz
+     - 0.800 ns
+     -
+   * - event rate
+     - 1.0 a cycle
+     - 1.0000
+     - grade-top-5
+   * - query rate
+     - 1.0 a cycle
+     - 1.0000
+     - grade-top-5
+   * - pacing answer latency
+     - at most 9 cycles
+     - 7
+     - grade-top-5
+   * - rate loop
+     - at most 18 cycles
+     - 16
+     - grade-bank-2
+   * - bank setup slack, SS, extracted
+     - at least 0
+     - +28.0 ps
+     - grade-bank-2
+   * - bank hold slack, FF, extracted
+     - at least 0
+     - +6.4 ps
+     - grade-bank-2
+   * - top setup slack, SS, extracted
+     - at least 0
+     - +12.5 ps
+     - grade-top-5
+   * - top hold slack, FF, extracted
+     - at least 0
+     - +7.7 ps
+     - grade-top-5
+   * - query inputs at the top, setup at SS and hold at FF
+     - at least 0
+     - +11.6 ps and +17.0 ps
+     - grade-top-5 (``make interface-timing``)
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +3.4 ps at SS and +125.5 ps at FF, hold +6.9 ps at FF and +28.3
+       ps at SS
+     - grade-flat-2
+   * - bank port budgets
+     - one set, one rebudget, held at all four instances
+     - first set of the grade, not changed, 0 of 68 delays outside it
+     - grade-flat-2
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.43%, top 2.32% (2.75% added)
+     - grade-bank-2, grade-top-5
+   * - power at the workload
+     - none
+     - bank 40.5 mW, engine 191.0 mW
+     - grade-bank-2, grade-top-5
+   * - bank clock means against the top's
+     - within 15 ps
+     - +3.5 to +10.6 ps at SS, +7.3 to +11.7 ps at FF
+     - own checks on grade-top-5
+   * - port registers against their level's mean
+     - within 40 ps
+     - bank 3.4 ps, top 11.1 ps
+     - grade-bank-2, grade-top-5
+   * - SLVT share
+     - at most 35%
+     - bank 8.6%, top 9.1%
+     - own checks on grade-top-5
+   * - bank outline
+     - 1:2, 54% at RTL freeze
+     - outline of release 1.1, 62.3% routed
+     - grade-bank-2
+   * - top outline
+     - about 2.4:1, channels at most 12 um
+     - outline and channels of release 1.1, 65.5%
+     - grade-top-5
+   * - bank cells
+     - 21,000 estimated, 28,000 at most
+     - 13,111 synthesized, 15,026 placed
+     - grade-bank-2
+   * - top cells of its own
+     - 15,000 estimated, 30,000 at most
+     - 13,837 synthesized, 18,382 placed
+     - grade-top-5
+   * - coverage, lines and branches
+     - 90%
+     - bank 99.3% and 99.2%, top 99.2% and 98.7%
+     - grade-bank-2, grade-top-5
+   * - mutants caught
+     - 85% and 70%
+     - bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+     - grade-bank-2, grade-top-5
+   * - hold cells at the top
+     -
+     - 1,032 in all
+     - grade-top-5
+
 Release 1.1
 -----------
 
@@ -94,11 +319,119 @@ release 1.0 is patched in a copy and synthesized, and the changed logic is
 built into the routed bank of release 1.0, whose ports, pins, outline, clock
 tree and other cells stay in place (runs eco-bank-1 and eco-top-1, run record
 ECO 1: scrubber read cadence). The ECO bank gave ``SIGNOFF PASS`` with its
-``[frozen]`` table and a power of 38.6 mW against its goal of 39.0 mW, and
-the unchanged top on it gave 181.6 mW against 184 mW. The ECO bank's netlist
-is proved equal to the patched RTL, every run of the release's benches
-passes on the patched RTL, and flat timing of the ECO levels meets setup and
-hold at SS and FF in both modes on the unchanged budgets.
+``[frozen]`` table and met its power goal, as did the unchanged top on it.
+The ECO bank's netlist is proved equal to the patched RTL, every run of the
+release's benches passes on the patched RTL, and flat timing of the ECO
+levels meets setup and hold at SS and FF in both modes on the unchanged
+budgets.
+
+Most figures of release 1.1 come from run release-2 (commit eb15190), which
+signed off the ECO levels. The others come from the runs of release 1.0
+that the table names, and where ECO 1 moved a figure, that of release 1.0 is
+given in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - release 1.1
+     - run, commit
+   * - core clock
+     - 1.19 GHz
+     - 0.840 ns
+     -
+   * - event rate
+     - 1.0 a cycle
+     - 1.0000
+     - top-signoff-4, 81f1d4a
+   * - query rate
+     - 1.0 a cycle
+     - 1.0000
+     - top-signoff-4, 81f1d4a
+   * - pacing answer latency
+     - at most 9 cycles
+     - 7
+     - top-signoff-4, 81f1d4a
+   * - rate loop
+     - at most 18 cycles
+     - 16
+     - bank-signoff-4, 43bfc92
+   * - bank setup slack, SS, extracted
+     - at least 0
+     - +24.2 ps (release 1.0: +25.3 ps)
+     - release-2, eb15190
+   * - bank hold slack, FF, extracted
+     - at least 0
+     - +6.7 ps
+     - release-2, eb15190
+   * - top setup slack, SS, extracted
+     - at least 0
+     - +16.9 ps
+     - release-2, eb15190 (release 1.0: top-signoff-4)
+   * - top hold slack, FF, extracted
+     - at least 0
+     - +6.9 ps
+     - release-2, eb15190 (release 1.0: top-signoff-4)
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +19.2 ps at SS and +151.3 ps at FF, hold +6.8 ps at FF and
+       +26.4 ps at SS
+     - release-2, eb15190 (release 1.0: rebudget-1, 237ac9c)
+   * - bank port budgets
+     - one set, one rebudget, held at all four instances
+     - 0 of 68 delays outside their budget, least margin 6.2 ps
+     - rebudget-1, 237ac9c
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.42%, top 2.21% (2.63% added)
+     - release-2, eb15190
+   * - power at the workload
+     - bank at most 39.0 mW, engine at most 184 mW (goals of ECO 1)
+     - bank 38.6 mW, engine 181.6 mW (release 1.0: 41.8 and 194.7 mW)
+     - release-2, eb15190
+   * - bank clock means against the top's
+     - within 15 ps
+     - -10.4 to -8.1 ps at SS, -13.3 to -6.7 ps at FF
+     - own checks (``make own-checks``), c9792a7
+   * - port registers against their level's mean
+     - within 42 ps
+     - bank 3.4 ps, top 14.2 ps
+     - bank-signoff-4, top-signoff-4
+   * - SLVT share
+     - at most 35%
+     - bank 10.6%, top 7.2%
+     - own checks (``make own-checks``), c9792a7
+   * - bank outline
+     - 1:2, 54% at RTL freeze
+     - 57.888 x 113.940 um die (6,595.8 um2), 54.3% at floorplan, 59.6%
+       routed
+     - bank-signoff-4
+   * - top outline
+     - about 2.4:1, channels at most 12 um
+     - 335.664 x 139.860 um (46,946 um2), channels 10.8 um, 65.2%
+     - top-signoff-4
+   * - bank cells
+     - 21,000 estimated, 28,000 at most
+     - 12,136 synthesized, 13,530 placed (release 1.0: 12,116 and 13,472)
+     - release-2, eb15190 (release 1.0: bank-signoff-4)
+   * - top cells of its own
+     - 15,000 estimated, 30,000 at most
+     - 11,705 synthesized, 16,910 placed
+     - release-2, eb15190 (the layout of top-signoff-4)
+   * - coverage, lines and branches
+     - 90%
+     - bank 99.3% and 99.2%, top 99.2% and 98.7%
+     - bank-signoff-4, top-signoff-4
+   * - mutants caught
+     - 85% and 70%
+     - ECO bank 27 of 30 and 19 of 20, top on it 29 of 30 and 17 of 20
+       (release 1.0: bank 28 and 19, top 29 and 19)
+     - mutants-2, mutants-1
+   * - hold cells at the top
+     -
+     - 382 behind the inputs (was 802), of 1,097 in all
+     - top-hold-1, 81f1d4a
 
 .. image:: images/rce_bank_eco1.png
    :alt: bank of ECO 1
@@ -131,16 +464,126 @@ layouts rebuilt identical at c9792a7). Flat timing of both levels meets
 setup and hold at SS and FF in both modes, with every bank port within its
 budget at every instance (run rebudget-1).
 
+Figures
+-------
+
+Placed cells leave out the tap cells in every table. Paths through the
+memories and the memories' power rest on typical-only views and stated
+figures, so those figures are estimates. The flow extracts every corner with
+the one set of RC rules that the kit gives. Each top is signed off against
+its bank's Liberty views, which a ``[[rebuilt]]`` entry holds to that bank's
+layout. Flat timing is the project's own check, not part of the sign-off
+command.
+
+``runs/signoff.csv`` holds the recorded figures of the signed-off
+configurations. ``runs/runs.csv`` gives every run the stage that it reached,
+its slack, hold, overflow, DRC count and area, and the record of each run
+that decided something has excerpts of the sign-off reports.
+
+Building
+--------
+
+Each product is built in a folder of its own under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make``
+     - both levels to GDS with ECO 1, in the grade and in the derivative, and
+       the hand-off views of release 1.1 in ``build/handoff/release-1.1``, of
+       the grade in ``build/handoff/grade-1250`` and of the derivative in
+       ``build/handoff/f2048`` (GDS, bank LEF and Liberty, netlists, SPEF,
+       stand-alone SDC, flat timing reports, budget record and a manifest)
+   * - ``make signoff``
+     - both levels of release 1.0 from a clean checkout to GDS, ECO 1 on
+       them, the grade to GDS, the check of the layouts of releases 1.0 to
+       1.2 against run release-3, the derivative to GDS, the sign-off
+       command on all eight configurations (each level as released, with
+       ECO 1, in the grade and in the derivative), and the own checks on the
+       ECO layouts, the grade's and the derivative's
+   * - ``make gds LEVEL=rce_bank``
+     - synthesis, floorplan, power grid, scan, placement, clock tree,
+       routing, fill and GDS of the bank
+   * - ``make bank-abstract``
+     - the bank's abstract LEF and SS, TT and FF timing views
+   * - ``make bank-views``
+     - copies those views into ``views/rce_bank``, where they are committed
+   * - ``make eco``
+     - ECO 1 in ``build/eco1``: the patched sources in
+       ``build/eco1/source``, their synthesis, the patch in the routed bank,
+       its views and the top on it
+   * - ``make eco-equivalence``, ``eco-scrubber``, ``eco-image``
+     - the ECO bank's netlist proved equal to the patched RTL, the patched
+       scrubber test at reduced widths, the ECO bank's picture
+   * - ``make grade``
+     - the grade in ``build/grade1250`` (``grade-bank``, ``grade-views`` and
+       ``grade-top``), the bank and top to GDS on the grade's constraints
+       and settings
+   * - ``make gds LEVEL=... GRADE=_1250 BUILD=build/grade1250``
+     - one level of the grade, and any own check takes ``GRADE=_1250
+       BUILD=build/grade1250`` in the same way
+   * - ``make f2048``
+     - the derivative in ``build/f2048``: ``f2048-source`` (release 1.1's
+       sources with the patches of ``f2048/`` in ``build/f2048/source``),
+       ``f2048-bank``, ``f2048-views`` and ``f2048-top``
+   * - ``make gds LEVEL=... GRADE=_f2048 BUILD=build/f2048``
+     - one level of the derivative
+   * - ``make f2048-scrubber``, ``f2048-scrubber-fails``,
+       ``f2048-check-floorplan``, ``f2048-equivalence``
+     - the derivative's scrubber test at ``TIME_BITS`` 15 and its failing
+       case on the release 1.0 scrubber, the floorplan check of its bank,
+       and its bank netlist proved equal to the RTL
+   * - ``make interface-timing LEVEL=rce_top``
+     - setup and hold of the top's feedback, query and answer interfaces at
+       SS, TT and FF on the final layout
+   * - ``make compare-sdc LEVEL=...``
+     - worst slack of the final layout with the committed and with the
+       hand-off constraints
+   * - ``make scan-sim``, ``reset-sim``, ``flat-timing``
+     - scan shift through every chain, reset from an unknown state, and flat
+       timing across both levels with every bank port against its budget
+   * - ``make check-floorplan LEVEL=...``
+     - floorplan, pin, macro, scan and layer targets of a placed level
+   * - ``make slvt LEVEL=...``
+     - SLVT share of the netlist and the placement
+   * - ``make equivalence LEVEL=rce_bank``, ``equivalence-final``
+     - the placed or the final netlist proved equal to the RTL
+   * - ``make size``
+     - the bank synthesized at 128, 256 and 512 flows
+   * - ``make image LEVEL=... IMAGE_STAGE=final``
+     - a layout picture in ``doc/images/``
+   * - ``tests/scrubber/run.sh``
+     - the scrubber test of release 1.0 at reduced counter widths
+
+``make ci`` runs the bench, coverage, mutants and design checks of both
+levels through the sign-off command, the bank's flow to placement with its
+checks, the negative case of the floorplan check, equivalence of the placed
+bank, and the sign-off command's early run at both levels. For ECO 1 it adds
+the design and bench checks of the two ECO configurations, the patched
+scrubber test with its failing case on the release 1.0 scrubber, and the
+generation of the ECO patch, which needs ``z3`` (installed by ``.ci/run``).
+For the grade it adds the design and bench checks of its two configurations,
+and its bank through placement with the equivalence of the placed netlist
+and the early run. For the derivative it adds the lock, design and bench
+checks of both configurations, the scrubber test with its failing case, and
+the bank through placement with the floorplan check and its failing case,
+equivalence of the placed netlist and the early run. It ends with the count
+of passed and failed steps.
+
 Open items
 ----------
 
-These items stay open in release 1.2. None of them is a failed check.
+These items stay open in release 1.1 and the grade, and so in releases 1.2
+and 1.3. None of them is a failed check.
 
 * Four mutants of the ECO bank in the scrubber and its read enables, and two
-  of the cadence in the top's draw, which no full-width bench run can see
-  and the reduced-width scrubber test catches. Two more in the top's draw (a
-  clock gate's test enable, and a register of the event pipeline loaded in
-  every cycle) were not run by hand (run record Mutants of the ECO 1 bank).
+  of the cadence in the top's draw, which no full-width bench run can see.
+  Only the reduced-width scrubber test catches them, and sign-off does not
+  run it. Two more in the top's draw (a clock gate's test enable, and a
+  register of the event pipeline loaded in every cycle) were not run by hand
+  (run record Mutants of the ECO 1 bank).
   Two top mutants of release 1.0 change no output (run record Mutants at
   both levels).
 * The grade's bank has the same three scrubber survivors as the ECO bank
@@ -151,7 +594,9 @@ These items stay open in release 1.2. None of them is a failed check.
   scrubber test catches the scrubber's two, and the other two (a clock
   gate's test enable stuck at 1, and the event buffer's ``issue`` stuck at 1
   in ``u_bank2``) were not run by hand. Both were run by hand for release
-  1.3, and both change no output (run record Survivors 7 and 102 of the top).
+  1.3. Neither changes an output, as the proofs at their modules and the
+  top's outputs in every bench run show, but both stay survivors in the
+  sign-off command's own count (run record Survivors 7 and 102 of the top).
 * The DRC deck checks a draw of windows: 36 of the bank's 72 and 96 of the
   top's 476 in each sign-off run. Two more draws (``--seed 2`` and ``--seed
   3``) passed at both levels of release 1.0 and of the grade (runs
@@ -169,3 +614,22 @@ These items stay open in release 1.2. None of them is a failed check.
 * The scrubber's protection against a wrapped count at full width (2^32
   cycles) rests on the specification's derivation and the scrubber test at
   reduced widths, and no run reaches it.
+
+These items are open in the derivative of release 1.3.
+
+* Bank mutants 1, 9, 13 and 99 and top mutants 92 and 93 change only the
+  scrubber. The full-width benches cannot show them. The scrubber test at
+  ``TIME_BITS`` 15 catches every one, but sign-off cannot run that test (run
+  record Derivative function checks).
+* Top mutants 17 (the upper half's read enable held high) and 103 (the event
+  pipeline's utilization register loaded in every cycle) change no output in
+  any bench run, and sign-off did not prove them equivalent (run record
+  Derivative function checks). Mutant 103 is the release's mutant 102 in the
+  same module, proved at the release's widths (run record Survivors 7 and
+  102 of the top). Mutant 17 has no proof.
+* Flat setup at SS is 5.9 ps, on the top's hop lane, where sign-off reads
+  11.5 ps on the top alone. The difference was not traced path by path (run
+  f2048-flat-2).
+* The DRC deck checked 36 of the bank's 98 windows and 133 of the top's 663.
+  The windows outside that draw were not run (runs f2048-bank-4 and
+  f2048-top-5).
