@@ -493,7 +493,7 @@ changes nothing and answers with status 0.
      - ``line_rate``
      - read, write
      - 688,128
-     - 19:0 line rate, Q7.13 bytes a cycle
+     - 19:0 line rate, Q7.13 bytes a cycle (0 is stored as 1)
    * - 0x003
      - ``max_stage``
      - read, write
@@ -514,6 +514,12 @@ changes nothing and answers with status 0.
      - read, write
      - none
      - 31:0 bits 63:32 of class word e
+
+A write of ``line_rate`` whose bits 19:0 are all 0 stores 1 from release 1.4
+(ECO 2) on, and reads then return 1, while the write's response carries the
+request's data field, as every write's does. Release 1.1 stores the 0, after
+which no flow is granted a query of one byte or more once its credit is spent
+(specification, Registers).
 
 A write of ``class_low[e]`` loads a staging register and leaves the table
 unchanged. A write of ``class_high[e]`` writes all 64 bits of class word e,

@@ -724,7 +724,18 @@ reset values. Software then
 writes the registers before traffic starts. Every query paces at the lower of
 the flow's rate and ``line_rate``, so a lowered line rate bounds every flow at
 once, and every rate update clamps to it. ``burst_cap`` applies at each
-query. ``line_rate`` must be at least 1.
+query.
+
+A line rate of 0 would stop the pacing, because a query's refill is its
+elapsed count times the rate, and every rate update clamps to the line rate.
+Once its credit is spent, a flow would be granted no query of one byte or
+more. It would also break the scrubber, whose write of the full credit rests
+on a saturated elapsed count refilling the burst cap, which holds only at a
+rate of at least one unit (see `Scrubber`_). From release 1.4 (ECO 2), a
+write of ``line_rate`` whose bits 19:0 are all 0 therefore stores 1, and a
+read then returns 1. Any other value is stored as written. The core reset
+still loads 688,128, and reads leave the register unchanged. Release 1.1
+stores a written 0, so software for it must write at least 1.
 
 Initialization
 --------------
