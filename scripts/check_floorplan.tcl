@@ -261,10 +261,16 @@ if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
 set flops {}
 set plain 0
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[regexp {^(DFF|SDF)} [$master getName]]} {
+    # Spare flops have SE and SI tied low and stay off the chains, which the spare check holds.
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     if {[$master findMTerm SE] eq "NULL"} {
       incr plain
       continue
@@ -276,6 +282,9 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$plain == 0 && [llength $flops] > 0}] "[llength $flops] scan flops, $plain plain flops"
+if {$spare_flops} {
+  puts "note: $spare_flops spare flops left out of the scan counts"
+}
 verdict [expr {$loose == 0}] "$loose scan enables off the scan_en tree"
 
 # scan chains from scan_in[c] to scan_out[c], each flop once

@@ -245,6 +245,7 @@ def main():
     loads = defaultdict(list)
     drivers = {}
     scan_flops = []
+    spare_flops = []
     unknown = set()
     for name, cell, pins in design.leaves:
         if not pins:
@@ -260,7 +261,11 @@ def main():
                 else:
                     loads[net].append((name, cell, pin, pins))
         if "SI" in pins and "SE" in pins:
-            scan_flops.append(name)
+            # spare flops are tied low and kept off the chains, which the spare check holds
+            if name.rpartition("/")[2].startswith("spare_"):
+                spare_flops.append(name)
+            else:
+                scan_flops.append(name)
     if unknown:
         sys.exit(f"scan chains: no model for {' '.join(sorted(unknown))}")
     port_nets = {design.find(net): bit for bit, (kind, net) in design.ports.items()}
@@ -351,6 +356,8 @@ def main():
         failures += 1
     else:
         print(f"pass: all {len(scan_flops)} scan flops on a chain")
+    if spare_flops:
+        print(f"note: {len(spare_flops)} spare flops left out")
 
     with open(args.out, "w") as out:
         out.write(f"localparam int CHAINS = {len(chain_ports)};\n")
