@@ -25,7 +25,7 @@
      default: if (address >= 12'h200 && !address[0]) staged_low = request.frame[31:0];
 --- a/tb/rce_top_tests.svh
 +++ b/tb/rce_top_tests.svh
-@@ -686,6 +686,66 @@
+@@ -686,6 +686,69 @@
    sweep_queries();
  endtask
  
@@ -72,9 +72,12 @@
 +    ring_read_expect(12'h000, 32'h0052_4345);
 +    ring_read_expect(12'h002, 32'd1 << bit_index);
 +  end
-+  ring_write(12'h002, 32'h000F_FFFE);
++  ring_write(12'h002, 32'h000F_FFFF);
 +  ring_read_expect(12'h004, {16'd0, cfg.burst_cap});
 +  check_class(8'h5A);
++  ring_read_expect(12'h002, 32'h000F_FFFF);
++  ring_write(12'h002, 32'h000F_FFFE);
++  ring_read_expect(12'h003, {29'd0, cfg.max_stage});
 +  ring_read_expect(12'h002, 32'h000F_FFFE);
 +
 +  // core reset after reads, then straight after a write of 0
@@ -92,7 +95,7 @@
  task automatic run_test();
    case (test_name)
      "workload": test_workload();
-@@ -698,6 +758,7 @@
+@@ -698,6 +761,7 @@
      "ring": test_ring();
      "stall": test_stall();
      "scrub": test_scrub();
