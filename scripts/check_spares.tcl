@@ -145,7 +145,7 @@ puts [format "figure: largest shift of a group's placed centre from the plan %.2
 set worst 0.0
 set worst_cell ""
 set worst_group ""
-set beyond 0
+set beyond {}
 set cells 0
 if {[dict size $centres]} {
   foreach inst [$block getInsts] {
@@ -164,7 +164,7 @@ if {[dict size $centres]} {
       }
     }
     if {$nearest > $reach} {
-      incr beyond
+      lappend beyond [list $nearest [$inst getName] $x $y $nearest_group]
     }
     if {$nearest > $worst} {
       set worst $nearest
@@ -174,7 +174,14 @@ if {[dict size $centres]} {
   }
 }
 puts [format "figure: worst distance from a cell to a group centre %.2f um (%s, group %s)" $worst $worst_cell $worst_group]
-verdict [expr {$cells > 0 && $beyond == 0}] [format "%d of %d standard cells farther than %.1f um from every group centre" $beyond $cells $reach]
+set far [lmap entry [lsort -real -decreasing -index 0 $beyond] {
+  lassign $entry distance name x y group
+  format "%s at (%.2f, %.2f) lies %.2f um from group %s" $name $x $y $distance $group
+}]
+if {$cells == 0} {
+  lappend far "no standard cell to reach"
+}
+summary $far [format "%d of %d standard cells farther than %.1f um from every group centre" [llength $beyond] $cells $reach]
 
 # nets of buffers and inverters around a net, upstream to its sources or downstream to its loads
 proc traced {net direction} {
