@@ -513,4 +513,5 @@ include flow/grade.mk
 include f2048/f2048.mk
 
 -include flow/spare.mk
+-include eco/metal.mk
 -include tests/spares/spares.mk

@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 
 # Each grid row is cut by the macros and blocks into free spans, and each span
 # gets its points at most a pitch apart, so that cells along a macro column keep
-# a group at hand.
+# a group at hand. The channels between banks get one a row, for the repair
+# and clock buffers that later stages put there.
 set points {}
 set rows [expr {max(1, round(($core_y1 - $core_y0) / $pitch))}]
 set step_y [expr {($core_y1 - $core_y0) / $rows}]
@@ -100,14 +101,25 @@ foreach {name mix patterns} $::env(SPARE_EXTRA) {
   lappend points [list $name {*}[spare_centre $patterns] $mix]
 }
 
-# standard cells that the groups must reach, and points added for any left out
+# standard cells that the groups must reach, and points added for any left out;
+# cells that global placement left over a macro or block are legalized out later
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   lassign [$inst getLocation] x y
-  lappend cells [list [ord::dbu_to_microns [expr {$x + [$master getWidth] / 2}]] \
-    [ord::dbu_to_microns [expr {$y + [$master getHeight] / 2}]]]
+  set x [ord::dbu_to_microns [expr {$x + [$master getWidth] / 2}]]
+  set y [ord::dbu_to_microns [expr {$y + [$master getHeight] / 2}]]
+  set inside 0
+  foreach entry $blocked {
+    lassign $entry hardened x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    lappend cells [list $x $y]
+  }
 }
 proc spare_nearest {x y} {
   set best 1e9
@@ -117,13 +129,32 @@ proc spare_nearest {x y} {
   }
   return $best
 }
-set added 0
+# A cell out of reach gets a point at the centre of the other such cells
+# around it, where that point reaches them all.
+set limit [expr {$reach - 0.5}]
+set uncovered {}
 foreach cell $cells {
-  lassign $cell x y
-  if {[spare_nearest $x $y] > $reach - 1.0} {
-    lappend points [list grid $x $y]
-    incr added
+  if {[spare_nearest {*}$cell] > $limit} {
+    lappend uncovered $cell
   }
+}
+set added 0
+while {[llength $uncovered] > 0} {
+  lassign [lindex $uncovered 0] x y
+  set around [lmap cell $uncovered {
+    expr {hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y) <= $limit ? $cell : [continue]}
+  }]
+  set centre_x [expr {[::tcl::mathop::+ {*}[lmap cell $around {lindex $cell 0}]] / [llength $around]}]
+  set centre_y [expr {[::tcl::mathop::+ {*}[lmap cell $around {lindex $cell 1}]] / [llength $around]}]
+  set point [list $x $y]
+  if {[llength [lmap cell $around {expr {hypot([lindex $cell 0] - $centre_x, [lindex $cell 1] - $centre_y) <= $limit ? 1 : [continue]}}]] == [llength $around]} {
+    set point [list $centre_x $centre_y]
+  }
+  lappend points [list grid {*}$point]
+  incr added
+  set uncovered [lmap cell $uncovered {
+    expr {hypot([lindex $cell 0] - [lindex $point 0], [lindex $cell 1] - [lindex $point 1]) > $limit ? $cell : [continue]}
+  }]
 }
 
 # groups named by the region they fall in, else by grid number
@@ -200,7 +231,7 @@ foreach point $points {
     lset offsets $row [expr {[lindex $offsets $row] + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
     foreach term [$inst getITerms] {
       set mterm [$term getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       if {[$mterm getIoType] eq "INPUT"} {
         $term connect $low
       } elseif {$spare eq "tielo"} {
