@@ -280,11 +280,14 @@ scan-sim-fails: $(CHECK_VIEWS_$(CHECK_STAGE))
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_ARGS ?=
 DESIGN_SUFFIX ?= $(GRADE)
+# the bank's design where the top's is another, as in ECO 2 on the spare base
+BANK_DESIGN_SUFFIX ?= $(DESIGN_SUFFIX)
 reset-sim: $(CHECK_VIEWS_$(CHECK_STAGE)) $(CELL_MODELS)
 	$(call require,$(LEVEL_NETLISTS_rce_top),reset sim)
 	mkdir -p $(RESET_DIR)
 	@failed=0; for level in $(CHECK_LEVELS); do \
-	  files=$$(python3 scripts/bench_runs.py $${level}$(DESIGN_SUFFIX) files | tr ' ' '\n' | grep -E '(^|/)rtl/' | tr '\n' ' '); \
+	  suffix=$(DESIGN_SUFFIX); [ $$level = rce_bank ] && suffix=$(BANK_DESIGN_SUFFIX); \
+	  files=$$(python3 scripts/bench_runs.py $${level}$${suffix} files | tr ' ' '\n' | grep -E '(^|/)rtl/' | tr '\n' ' '); \
 	  netlists="$(NETLIST_rce_top) $(NETLIST_rce_bank)"; \
 	  [ $$level = rce_bank ] && netlists="$(NETLIST_rce_bank)"; \
 	  echo "== $$level RTL"; \
@@ -419,6 +422,7 @@ signoff:
 HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
 GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
 F2048_HANDOFF_DIR ?= $(BUILD)/handoff/f2048
+SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
 handoff:
@@ -428,18 +432,25 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views GRADE=_1250 BUILD=$(GRADE_BUILD) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 	$(MAKE) --no-print-directory f2048
 	$(MAKE) --no-print-directory handoff-views GRADE=_f2048 BUILD=$(F2048_BUILD) HANDOFF_DIR=$(F2048_HANDOFF_DIR)
+	$(MAKE) --no-print-directory spare
+	$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory handoff-views GRADE=_spare BUILD=$(METAL_BUILD) HANDOFF_DIR=$(SPARE_HANDOFF_DIR)
 
 # Release 1.1 is release 1.0 with ECO 1, and its top's layout is the release's merged with the ECO bank's
-# GDS. The grade's and the derivative's layouts are their own.
+# GDS. The grade's and the derivative's layouts are their own. Release 1.4 is the spare base's bank and its
+# top with ECO 2 in metal layers.
 HANDOFF_WRITERS_ := eco-bank eco-top eco-views
 HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views
 HANDOFF_WRITERS__f2048 := f2048-bank f2048-top f2048-views
+HANDOFF_WRITERS__spare := spare-bank metal-top spare-views
 HANDOFF_SCRIPTS_ := eco/bank.tcl and flow/finish.tcl
 HANDOFF_SCRIPTS__1250 := flow/finish.tcl
 HANDOFF_SCRIPTS__f2048 := flow/finish.tcl
+HANDOFF_SCRIPTS__spare := flow/finish.tcl
+HANDOFF_TOP_SCRIPT__spare := eco/metal.tcl
 handoff_writer = make $(word $(1),$(HANDOFF_WRITERS_$(GRADE)))
 HANDOFF_SOURCE_rce_bank = $(call handoff_writer,1) ($(HANDOFF_SCRIPTS_$(GRADE)))
-HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) (flow/top/finish.tcl)
+HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) ($(or $(HANDOFF_TOP_SCRIPT_$(GRADE)),flow/top/finish.tcl))
 .PHONY: handoff-views
 handoff-views:
 	rm -rf $(HANDOFF_DIR)

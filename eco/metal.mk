@@ -12,8 +12,11 @@ metal-synth: eco2-source
 	$(MAKE) --no-print-directory synth LEVEL=rce_top LEVEL_DIR=$(METAL_SYNTH) RTL_FILES="$(METAL_RTL)" \
 	  GRADE=_spare BUILD=$(SPARE_BUILD)
 
+# The bank is the spare base's, linked beside the ECO top so that the own checks find both levels under
+# METAL_BUILD.
 metal-top:
 	$(spare_make) metal-stage LEVEL=rce_top METAL_TOP=$(abspath $(METAL_TOP))
+	ln -sfn $(abspath $(SPARE_BUILD))/rce_bank $(METAL_BUILD)/rce_bank
 
 # the stage reads the spare base's final top and its bank views, in the spare base's settings
 $(METAL_TOP)/final.stamp: FORCE

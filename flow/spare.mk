@@ -14,3 +14,15 @@ spare-views:
 
 spare-top: eco-source
 	$(spare_make) gds LEVEL=rce_top
+
+# power and drop by rail of the spare base and of ECO 2, and power by instance group beside release 1.1
+.PHONY: spare-power-record
+spare-power-record:
+	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
+	  rce_bank=$(BUILD)/signoff/rce_bank_spare/report.json rce_top=$(BUILD)/signoff/rce_top_spare/report.json
+	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
+	  rce_bank=$(BUILD)/signoff/rce_bank_spare/report.json rce_top=$(BUILD)/signoff/rce_top_metal/report.json
+	python3 scripts/power_share.py release-1.1=$(BUILD)/signoff/rce_bank_eco/power/instances.tsv \
+	  spare-base=$(BUILD)/signoff/rce_bank_spare/power/instances.tsv
+	python3 scripts/power_share.py release-1.1=$(BUILD)/signoff/rce_top_eco/power/instances.tsv \
+	  spare-base=$(BUILD)/signoff/rce_top_spare/power/instances.tsv eco-2=$(BUILD)/signoff/rce_top_metal/power/instances.tsv

@@ -67,7 +67,7 @@ for {set row 0} {$row < $rows} {incr row} {
   }
   foreach span $spans {
     lassign $span x0 x1
-    if {$x1 - $x0 < 4.0} continue
+    if {$x1 - $x0 < 8.0} continue
     set count [expr {int(ceil(($x1 - $x0) / $pitch))}]
     for {set index 0} {$index < $count} {incr index} {
       lappend points [list grid [expr {$x0 + ($index + 0.5) * ($x1 - $x0) / $count}] $y]

@@ -73,7 +73,6 @@ step "grade flat timing fails on a missing instance or check" make --no-print-di
 step "grade own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_1250 BUILD=$grade
 step "grade interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_1250 BUILD=$grade
 step "grade power and drop by rail" make --no-print-directory grade-power-record
-step "layouts of releases 1.0 to 1.2 equal to those of run release-3" sha256sum --check runs/release-3.layouts.sha256
 
 # derivative of 2,048 flows
 f2048=build/f2048
@@ -100,6 +99,41 @@ step "derivative flat timing fails on a missing instance or check" make --no-pri
 step "derivative own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_f2048 BUILD=$f2048
 step "derivative interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_f2048 BUILD=$f2048
 step "derivative power and drop by rail" make --no-print-directory f2048-power-record
+
+# spare base of release 1.4, and ECO 2 in metal layers on its top
+spare=build/spare
+metal=build/eco2
+step "spare base rce_bank to GDS" make --no-print-directory spare-bank
+step "spare base rce_bank views" make --no-print-directory spare-views
+step "spare base rce_bank sign-off" verdict rce_bank_spare
+step "spare base rce_top to GDS" make --no-print-directory spare-top
+step "spare base rce_top sign-off" verdict rce_top_spare
+step "ECO 2 sources, patches applied" make --no-print-directory eco2-source
+step "ECO 2 synthesis of the patched RTL" make --no-print-directory metal-synth
+step "ECO 2 in metal layers" make --no-print-directory metal-top
+step "ECO 2 rce_top sign-off" verdict rce_top_metal
+step "ECO 2 benches in the four-state simulator" make --no-print-directory eco2-bench
+step "ECO 2 line rate test fails on release 1.1" make --no-print-directory eco2-fails
+step "spare base rce_bank netlist equivalent to release 1.1's RTL" make --no-print-directory equivalence-final LEVEL=rce_bank GRADE=_spare BUILD=$spare
+step "spare base rce_bank floorplan and scan targets" make --no-print-directory check-floorplan LEVEL=rce_bank GRADE=_spare BUILD=$spare
+for level in rce_bank rce_top; do
+  step "spare base $level spares" make --no-print-directory check-spares LEVEL=$level CHECK_STAGE=final GRADE=_spare BUILD=$spare
+done
+step "spare check fails on a group out of its region and a flop on a chain" make --no-print-directory check-spares-fails CHECK_STAGE=final BUILD=$spare
+for build in $spare $metal; do
+  for level in rce_bank rce_top; do
+    step "$build $level scan shift" make --no-print-directory scan-sim LEVEL=$level CHECK_STAGE=final GRADE=_spare BUILD=$build
+  done
+done
+step "spare base reset from X" make --no-print-directory reset-sim CHECK_STAGE=final GRADE=_spare BUILD=$spare
+step "ECO 2 reset from X" make --no-print-directory reset-sim CHECK_STAGE=final GRADE=_spare BUILD=$metal DESIGN_SUFFIX=_metal BANK_DESIGN_SUFFIX=_spare
+for build in $spare $metal; do
+  step "$build flat timing" make --no-print-directory flat-timing CHECK_STAGE=final GRADE=_spare BUILD=$build
+  step "$build own targets" make --no-print-directory own-checks CHECK_STAGE=final GRADE=_spare BUILD=$build
+done
+step "spare base flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_spare BUILD=$spare
+step "spare base and ECO 2 power and drop by rail" make --no-print-directory spare-power-record
+step "layouts of releases 1.0 to 1.3 equal to those of run release-4" sha256sum --check runs/release-4.layouts.sha256
 step "hand-off views of every product" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do
