@@ -71,3 +71,4 @@ release-check-2,both,release 1.0 and grade tops rebuilt with the derivative's sc
 release-4,all,make signoff --release from a clean checkout,11.5,0.0,6.4,0,0,,commit 4623768; release 1.3 = release 1.2 and the 2048-flow derivative; SIGNOFF PASS with release bars on all eight configurations; layouts of 1.0 to 1.2 equal release-3; derivative equal to f2048-bank-4 and f2048-top-5; 60 steps passed 0 failed; derivative flat 5.9 / 8.1 ps
 mutants-4,rce_top,simulation of the derivative's rce_rf_1r1w at 256 words,,,,,,,top mutant 17 (upper half_read of u_bank2.u_pacing0 held at 1) caught by the clock edge check in 14231 of 20258 cycles; wrapper passes seeds 1 to 5; sign-off still counts 17 a survivor
 spare-checks-1,both,own spare and scan checks of the placed and final spare base,,,,,,,bank passes (worst 10.48 um of 11); top fails 8 channel buffers beyond 14.5 um (worst 41.42 um); failing cases fail as named; scan checks leave out spare_* with the same lines on every released layout
+eco2-function-1,rce_top,function checks of ECO 2 on RTL,,,,,,,line_rate run (write 0 and read 1; pacing at a line rate of 1; reads around core resets) fails on release 1.1 with a read of 0; 11 of 11 runs pass in sign-off and in the four-state simulator; lines 99.15% and branches 98.74%; mutants 29 of 30 and 17 of 20 with the survivors of release 1.1
