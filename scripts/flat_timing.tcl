@@ -18,6 +18,8 @@ foreach bank $banks {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} continue
+    # spare flops have their clock pin tied low and no arrival
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
     lappend times [expr {($early + $late) / 2.0}]
   }
   if {![llength $times]} {
