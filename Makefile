@@ -363,7 +363,7 @@ $(call own_step,$(1) routing layers,python3 scripts/check_layers.py $(call LAYOU
 $(call own_step,$(1) SLVT share,python3 scripts/slvt_share.py $(call LAYOUT_$(CHECK_STAGE),$(1)))
 endef
 # A grade whose settings fix the bank's core keeps the release's outline and so has no RTL freeze of its own.
-freeze_note = echo "note: the grade keeps the outline frozen at the release's RTL freeze, so its own utilization there is not judged";
+freeze_note = echo "note: this product keeps the release's outline, frozen at the release's RTL freeze, so its own utilization there is not judged";
 own-checks: $(CHECK_VIEWS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_DIR)/own
 	@failed=0; \

@@ -51,6 +51,19 @@ rce_bank_f2048,setup_slack_ns,0.025312
 rce_bank_f2048,synth_cells,13537
 rce_bank_f2048,timed_endpoints,13698
 rce_bank_f2048,wire_length_um,82703.5
+rce_bank_spare,bench_rate_loop_cycles,16
+rce_bank_spare,cell_area_um2,2188.21
+rce_bank_spare,core_area_um2,6229.28
+rce_bank_spare,die_area_um2,6595.76
+rce_bank_spare,excepted_endpoints,0
+rce_bank_spare,exceptions,2
+rce_bank_spare,hold_slack_ns,0.006417
+rce_bank_spare,period_ns,0.84
+rce_bank_spare,power_mw,38.6763
+rce_bank_spare,setup_slack_ns,0.027025
+rce_bank_spare,synth_cells,12136
+rce_bank_spare,timed_endpoints,12898
+rce_bank_spare,wire_length_um,65946.1
 rce_top,bench_event_rate,1
 rce_top,bench_pacing_latency_cycles,7
 rce_top,bench_query_rate,1
