@@ -11,7 +11,8 @@ in the change, before the RTL patch was written into ``eco/``. G1 to G6 come
 from a review of the 1,250 MHz grade's plan against the requirements and the
 release's records, by a reader with no part in it. F1 to F5 come from a
 review of the plan of the derivative of 2,048 flows, and are listed under
-`Derivative of 2,048 flows`_.
+`Derivative of 2,048 flows`_. K1 to K5 come from a review of the plan of the
+spare cells and ECO 2, listed under `Spare cells and ECO 2`_.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +397,79 @@ RTL's parameterization by the flow count sound, and showed the faults below.
        synthesis), so four columns are still needed.
      - none, a document item (Floorplan, Bank of the derivative), with the
        outline of run record Derivative bank sign-off
+
+Spare cells and ECO 2
+---------------------
+
+One reader with no part in the plan reviewed the section on spare cells and
+ECO 2 against the requirements, the released sources, the floorplan and the
+sign-off command's notes on ECOs. The reader found the timing of the ECO's
+path at SS, scan shift past the new logic, a write of 0 through the ring
+handshake, the banks' copy registers and the scrubber's refill bound at a
+rate of 1 sound, and showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - K1
+     - The zero detect of 19 bits needs about ten cells, among them several
+       four-input NORs, and one group holds one, so a stage that takes the
+       nearest group cannot complete.
+     - serious
+     - The two groups beside the configuration registers carry a decode mix
+       with three NOR4 each, and the ECO stage takes each kind from the
+       nearest spare of that kind, group by group (Floorplan, Spare cells).
+     - the ECO 2 stage's list of the spares it used, four NOR4 from two
+       groups (run record ECO 2 in metal layers), and the spare check's
+       kinds and counts (run record Spare base)
+   * - K2
+     - The top's ``corner`` and ``pacing`` regions keep out every cell that
+       is not a member, so spares land north of the corner region, about
+       24 um from ``line_rate``.
+     - serious
+     - A group whose point falls in a region takes the region's name and
+       joins its group before detailed placement, as the port buffers do.
+     - the spare check on the placed and final spare-base top, and its
+       failing case of group ``corner1`` moved out of the region (run
+       records Spare checks of the spare base, Spare base)
+   * - K3
+     - The floorplan check counts spare flops with their scan enable tied
+       low as enables off the tree and flops off a chain, and the scan shift
+       simulation stops on flops on no chain.
+     - serious
+     - The scan stitch and both checks leave out instances named
+       ``spare_*``, and the spare check confirms that they are tied and off
+       every chain. Spare flops are not marked do-not-touch.
+     - the floorplan check and the scan shift simulation on the spare base,
+       and the same lines as before on every released layout (run record
+       Spare checks of the spare base)
+   * - K4
+     - The held request data has no reset and is loaded by reads too, so an
+       OR into the next state of ``line_rate[0]`` makes a reset after a read
+       load 688,129, sets bit 0 without a write and leaves bit 0 unknown after
+       reset in the four-state simulation.
+     - serious
+     - The OR applies only to the value that a write of 0x002 loads, below
+       the write decode and the reset. In the layout it enters at the data
+       input of the AND-OR cell that loads ``line_rate[0]``, which the reset
+       and the decode gate.
+     - the ECO bench's reads after reset and after reads, its runs in the
+       four-state simulator (run record ECO 2 function checks), and
+       sign-off's equivalence of the ECO top with the patched RTL (run
+       record ECO 2 in metal layers)
+   * - K5
+     - At a 15 um pitch the top's free area needs about 72 groups against
+       the plan's 20 to 30, and with 30 some cells lie about 16 um from one.
+     - minor
+     - The top's pitch is 20 um with a reach of 14.5 um, and the floorplan
+       document derives the counts: 48 groups over the west column and
+       strips, 15 in the channels between banks, three extra and one for a
+       cell out of reach.
+     - the spare check's distance figure at each level, 10.48 um in the bank
+       and 13.94 um in the top (run record Spare base)

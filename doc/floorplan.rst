@@ -472,3 +472,171 @@ then stand at about one distance on either side (Port budgets, Bank ports of
 the derivative of 2,048 flows). The release's builds do not set it and keep
 their layouts. On the signed-off top the pacing pins lie from 206.99 to
 226.09 um.
+
+Spare cells
+-----------
+
+The spare base of release 1.4 is release 1.1 laid out again with groups of
+spare cells at both levels, so that a later change of function can be made in
+the metal layers alone (specification, Spare cells). Its outlines, macro and
+pin places, strips, regions, power grid and bump sources are those of the
+release. The groups are placed by a stage of their own
+(``flow/spares.tcl``), which runs after global placement and before the
+scan stitch, the repairs and detailed placement, so that the legalizer and
+the router treat a spare as any other cell.
+
+Kinds of a group
+~~~~~~~~~~~~~~~~
+
+Most of the logic of both levels is RVT (in the bank of release 1.1, 2,828
+of the inverters and 1,181 of the AO32 cells, against 278 and 85 in SLVT),
+so the gates of a group are RVT. A change of a few gates needs inversion,
+buffering, two- to four-input NAND and NOR for decodes, an AND-OR and an
+OR-AND of two pairs, an exclusive OR and a register. The groups hold the
+cells below. The library's only four-input NAND and NOR are the ``xp75``
+sizes, which synthesis and repair do not use, so they are placed by name.
+The flop is the scan flop that every register of the design uses, in its
+LVT flavour. The tie-high cell gives a constant 1 to a change that needs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - standard group
+     - decode group
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 3
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 1
+   * - NAND2, NAND3, NAND4
+     - ``NAND2x1``, ``NAND3x1``, ``NAND4xp75`` (RVT)
+     - 1 each
+     - 2 each
+   * - NOR2, NOR3
+     - ``NOR2x1``, ``NOR3x1`` (RVT)
+     - 1 each
+     - 2 each
+   * - NOR4
+     - ``NOR4xp75_ASAP7_75t_R``
+     - 1
+     - 3
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1`` (RVT)
+     - 1 each
+     - 1 and 2
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 1
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - tie-high, tie-low
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     - 1 each
+     - 1 each
+   * - all
+     -
+     - 15
+     - 25
+
+A decode group carries the zero detect of a 19-bit field, such as ECO 2's,
+with room to spare: four NOR4 and a NOR3 take the field, a NAND4 and an
+inverter join their outputs, and an OAI22 merges the result with the
+inverted bit 0. The two decode groups beside the configuration registers
+hold six NOR4 between them.
+
+The tie-low cell of a group drives one net, ``spare_<group>_low``, which
+holds every input of the group's spares, the flop's clock, data, scan enable
+and scan input too. Outputs have no net. Spare gates and their tie nets are
+marked do-not-touch, so that no repair or sizing changes them. The spare
+flops are not marked, because a marked flop stops the clock tree builder.
+The scan stitch leaves out every instance named ``spare_*``, so no spare flop
+is on a chain, and the project's scan checks leave them out as well.
+Instances are named ``spare_<group>_<kind>_<index>``.
+
+Grid and counts
+~~~~~~~~~~~~~~~
+
+The groups stand in rows across the core at a pitch of about 15 um in the
+bank and 20 um in the top. Each row is cut by the macros, their halos and the
+banks into free spans, and each span of 8 um or more gets points at most a
+pitch apart. A cell then lies within about half the diagonal of a grid cell
+of a group centre, and the spare check holds every cell to 11 um of one in
+the bank and 14.5 um in the top. A cell that global placement leaves out of
+reach gets a group of its own, and extra groups stand where a change is most
+likely. A group whose point falls inside a placement region of the top
+(``corner`` or ``pacing``) takes the region's name and joins its group, as
+the port buffers do, or the legalizer would push it out.
+
+In the bank the core is 111.780 um high, so seven rows stand 15.97 um apart.
+The macro columns leave a band of 35.0 um between their halos, which takes
+three points 11.67 um apart, and the band above the macros takes four across
+the full width, 13.93 um apart. The distance from a point to the corner of its grid
+cell is then at most (5.84\ :sup:`2` + 7.99\ :sup:`2`)\ :sup:`1/2` = 9.9 um.
+Two more groups stand at the centres of the event pipeline's stage valid
+bits with the event buffer (``event1``) and of the pacing pipeline's control
+with the scrubber (``pace1``).
+
+In the top the die is 139.860 um high, so seven rows stand 19.98 um apart,
+one in each strip and five across the bank row. The strips take 16 and 17
+points over their 335.7 um, the west column three a row, and each of the
+three channels between the banks (10.8 um) one a row, for the repair and
+clock buffers that the later stages put there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - on the grid
+     - extra
+     - for reach
+     - groups
+     - spares
+     - spare area
+   * - bank
+     - 22
+     - 2 (event, pacing control)
+     - 0
+     - 24
+     - 360 (24 flops)
+     - 47.2 um2, 2.2% of 2,188 um2
+   * - top, west column and strips
+     - 48
+     - 3 (two decode groups, pacing)
+     - 1
+     - 52
+     -
+     -
+   * - top, channels
+     - 15
+     -
+     -
+     - 15
+     -
+     -
+   * - top
+     - 63
+     - 3
+     - 1
+     - 67
+     - 1,023 (67 flops)
+     - 134.5 um2, 5.2% of 2,613 um2
+
+Of the top's groups, eight lie in the ``corner`` region (six of the grid and
+the two decode groups, at the centres of the configuration registers and of
+the ring node) and four in the ``pacing`` region. The plan's count of about
+50 groups in the top covered the west column and the strips; the channels,
+which held 17 buffers in the release's top, add 15.
+
+The spare base's final layouts hold, beside the spares, 14,034 logic cells
+in the bank and 17,491 in the top, against 13,530 and 16,910 in release 1.1.
+The largest distance from a cell to a group centre is 10.48 um in the bank
+and 13.94 um in the top, and no group's placed centre lies more than 2.7 um
+from its planned point (run record Spare base).

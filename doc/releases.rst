@@ -32,10 +32,103 @@ checks.
      - release-4
    * - 1.4
      - open
-     - the spare base with ECO 2
+     - release 1.1 laid out again with spare cells, and ECO 2 in metal
+       layers on its top
      - open
 
-Release 1.4 has no measured figures yet.
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1 laid out again with spare cells at both levels
+(the spare base), with ECO 2 made on the spare base's top in the metal layers
+alone (specification, Spare cells and ECO 2). Its configurations are
+``rce_bank_spare``, ``rce_top_spare`` and ``rce_top_metal``. The bank of
+release 1.4 is the spare base's, and its top is the spare base's top with
+ECO 2.
+
+The figures come from the signed-off spare base (run record Spare base) and
+ECO 2 (run record ECO 2 in metal layers), layouts of the working tree
+recorded by ``--record`` in ``runs/signoff.csv``, and from their flat timing
+and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - release 1.4
+     - run
+   * - core clock
+     - 1.19 GHz
+     - 0.840 ns
+     -
+   * - event and query rates, answer latency, rate loop
+     - 1.0, 1.0, at most 9 and 18 cycles
+     - 1.0000, 1.0000, 7 and 16
+     - spare-base-1, eco2-metal-1
+   * - bank setup and hold slack, extracted
+     - at least 0
+     - +27.0 ps at SS, +6.4 ps at FF
+     - spare-base-1
+   * - top setup and hold slack, extracted
+     - at least 0
+     - spare base +25.6 and +5.4 ps, with ECO 2 +23.8 and +5.4 ps
+     - spare-base-1, eco2-metal-1
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +21.5 ps at SS, hold +5.8 ps at FF, with ECO 2 alike
+     - spare-base-1, eco2-metal-1
+   * - bank port budgets
+     - the release's set, held at all four instances
+     - 0 of 68 delays outside it, least hold slack at a port 24.4 ps
+     - spare-base-1, eco2-metal-1
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.42%, top 2.23% (2.65% added)
+     - spare-base-1
+   * - power at the workload
+     - bank at most 39.0 mW, engine at most 184 mW
+     - bank 38.68 mW, engine 182.29 mW, spares 0.1 and 0.3 uW
+     - spare-base-1, eco2-metal-1
+   * - bank clock means against the top's
+     - within 15 ps
+     - -3.9 to -1.7 ps at SS, -1.3 to +1.0 ps at FF
+     - spare-base-1
+   * - port registers against their level's mean
+     - within 42 ps
+     - bank 3.4 ps, top 6.8 ps
+     - spare-base-1
+   * - SLVT share
+     - at most 35%
+     - bank 6.9%, top 8.1%
+     - spare-base-1
+   * - outlines
+     - those of release 1.1
+     - bank 57.888 x 113.940 um, top 335.664 x 139.860 um, channels 10.776
+       to 10.800 um
+     - spare-base-1
+   * - cells, logic and spares
+     - bank at most 28,000, top at most 30,000
+     - bank 14,034 and 360, top's own 17,491 and 1,023
+     - spare-base-1
+   * - spare reach
+     - bank 11 um, top 14.5 um
+     - 10.48 and 13.94 um
+     - spare-base-1
+   * - ECO 2 in metal layers
+     - no cell added, removed, moved or resized
+     - 0, 0, 0 and 0, 8 spares used, 31 nets rerouted
+     - eco2-metal-1
+
+The spare base keeps the top's mutant survivors 7, 91, 92 and 102 of release
+1.1 (runs mutants-2 and mutants-3), and ECO 2's bench, coverage and mutants
+are those of run record ECO 2 function checks.
+
+.. image:: images/rce_top_spare_final.png
+   :width: 100%
+
+The spare base's top, drawn by ``make spare-images`` with wires and fill
+hidden: the spare groups in the highlight colour over the cell outlines.
 
 Release 1.3
 -----------
@@ -626,10 +719,29 @@ These items are open in the derivative of release 1.3.
   any bench run, and sign-off did not prove them equivalent (run record
   Derivative function checks). Mutant 103 is the release's mutant 102 in the
   same module, proved at the release's widths (run record Survivors 7 and
-  102 of the top). Mutant 17 has no proof.
+  102 of the top). Mutant 17 is caught by the test of the 256-word wrapper's
+  clock gates (``make f2048-read-gates``), which sign-off's bench set cannot
+  hold, so sign-off still counts it a survivor (run record Top mutant 17 of
+  the derivative).
 * Flat setup at SS is 5.9 ps, on the top's hop lane, where sign-off reads
   11.5 ps on the top alone. The difference was not traced path by path (run
   f2048-flat-2).
 * The DRC deck checked 36 of the bank's 98 windows and 133 of the top's 663.
   The windows outside that draw were not run (runs f2048-bank-4 and
   f2048-top-5).
+
+These items are open in release 1.4.
+
+* The spare base's top keeps release 1.1's survivors (mutants 7, 91, 92 and
+  102), and ECO 2's draw the same four, as in the items above.
+* The top's spares take 5.2% of its cell area (1,023 cells in 67 groups)
+  against the plan's estimate of about 3%, because the channels between the
+  banks, which the plan did not count, take 15 groups (Floorplan, Spare
+  cells).
+* ECO 2's final netlist is proved equal to the synthesis of the patched RTL,
+  and to the patched RTL itself at every compare point but 252 of the hop
+  lanes, which sign-off's comparison leaves to random cycles in the spare
+  base alike. An own proof of the whole top was inconclusive and is not
+  run (run record ECO 2 in metal layers).
+* The DRC deck checks a draw of windows at each level, as in the items above.
+

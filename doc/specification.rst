@@ -1150,6 +1150,37 @@ and chain 19 its ``ring_clk`` registers. Chains stay within one clock domain,
 so no lockup latch is needed. The RTL declares the scan ports and ties the
 outputs of chains that are stitched after synthesis low.
 
+Spare cells and ECO 2
+---------------------
+
+Release 1.4 is release 1.1 laid out again with spare cells at both levels
+(the spare base), with ECO 2 made on the spare base's top in the metal layers
+alone. The spare base is built from the sources of release 1.1 with the
+release's constraints, outlines, macro and pin places, strips, regions, power
+grid, bump sources and single-rebudget port budgets, and every target of
+release 1.1 holds on it, the power goals of ECO 1 (bank at most 39.0 mW,
+engine at most 184 mW) among them. The configurations are
+``rce_bank_spare``, ``rce_top_spare`` and ``rce_top_metal``.
+
+Spare cells stand in groups of about fifteen, on a grid of about 15 um in
+the bank and 20 um in the top, with decode groups beside the configuration
+registers (Floorplan, Spare cells). A spare changes no function: every input
+is tied to its group's tie-low cell, its outputs are open, and no spare flop
+is on a scan chain. The spares add leakage only, well under 0.1 mW a level.
+Every cell count of the spare base gives the spares apart.
+
+ECO 2 is the ``line_rate`` rule of the Registers section: a write whose bits
+19:0 are all 0 stores 1. In the RTL it is a zero detect of the written data's
+bits 19:1, ORed into bit 0 of the value that a write of address 0x002 loads,
+below the write decode and the reset, so the reset value and a cycle without
+a write are unchanged. In the layout, a scripted stage on the routed top of
+the spare base (``eco/metal.tcl``) finds ``line_rate[0]``, the cell that
+loads it and the input that carries ``data[0]``, builds the zero detect from
+the nearest spares of each kind, moves that input to the new value and
+routes only the nets it touched. No cell is added, removed, moved or
+resized, and the final netlist is proved equal to the patched RTL. The banks
+see no change at their pins, so the bank of release 1.4 is the spare base's.
+
 Floorplan
 ---------
 

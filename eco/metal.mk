@@ -35,3 +35,4 @@ $(METAL_TOP)/final.gds: $(METAL_TOP)/final.def scripts/gds_merge.py
 	  --output $@ > $(METAL_TOP)/gds.log 2>&1 || (tail -20 $(METAL_TOP)/gds.log; exit 1)
 	tail -1 $(METAL_TOP)/gds.log
 metal-stage: $(METAL_TOP)/final.gds
+

@@ -72,3 +72,6 @@ release-4,all,make signoff --release from a clean checkout,11.5,0.0,6.4,0,0,,com
 mutants-4,rce_top,simulation of the derivative's rce_rf_1r1w at 256 words,,,,,,,top mutant 17 (upper half_read of u_bank2.u_pacing0 held at 1) caught by the clock edge check in 14231 of 20258 cycles; wrapper passes seeds 1 to 5; sign-off still counts 17 a survivor
 spare-checks-1,both,own spare and scan checks of the placed and final spare base,,,,,,,bank passes (worst 10.48 um of 11); top fails 8 channel buffers beyond 14.5 um (worst 41.42 um); failing cases fail as named; scan checks leave out spare_* with the same lines on every released layout
 eco2-function-1,rce_top,function checks of ECO 2 on RTL,,,,,,,line_rate run (write 0 and read 1; pacing at a line rate of 1; reads around core resets) fails on release 1.1 with a read of 0; 11 of 11 runs pass in sign-off and in the four-state simulator; lines 99.15% and branches 98.74%; mutants 29 of 30 and 17 of 20 with the survivors of release 1.1
+spare-base-1,rce_bank,sign-off PASS,27.0,0.0,6.4,0,0,2188.2,release 1.1 laid out again with 24 spare groups (360 cells); 38.68 mW of 39.0; drop 0.42%; worst reach 10.48 um of 11
+spare-base-1,rce_top,sign-off PASS,25.6,0.0,5.4,0,0,2612.5,67 spare groups (1023 cells; 15 in channels); 182.29 mW of 184; drop 2.23%; worst reach 13.94 um of 14.5; flat 21.5 / 5.8 ps; 0 of 68 outside the release's budgets
+eco2-metal-1,rce_top,sign-off PASS,23.8,0.0,5.4,0,0,2612.5,ECO 2 in metal layers on the spare base's top; 8 spares from corner6 and corner7 within 8.6 um; 31 nets rerouted; no cell added removed moved or resized; line_rate[0] setup 195.1 to 194.2 ps; flat 21.5 / 5.8 ps

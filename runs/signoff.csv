@@ -128,3 +128,35 @@ rce_top_f2048,setup_slack_ns,0.011519
 rce_top_f2048,synth_cells,12761
 rce_top_f2048,timed_endpoints,14754
 rce_top_f2048,wire_length_um,186707
+rce_top_metal,bench_event_rate,1
+rce_top_metal,bench_pacing_latency_cycles,7
+rce_top_metal,bench_query_rate,1
+rce_top_metal,cell_area_um2,2612.55
+rce_top_metal,core_area_um2,46946
+rce_top_metal,die_area_um2,46946
+rce_top_metal,excepted_endpoints,336
+rce_top_metal,exceptions,16
+rce_top_metal,hold_slack_ns,0.005428
+rce_top_metal,max_delays_ns,15.84
+rce_top_metal,period_ns,0.84
+rce_top_metal,power_mw,182.289
+rce_top_metal,setup_slack_ns,0.023809
+rce_top_metal,synth_cells,11523
+rce_top_metal,timed_endpoints,14686
+rce_top_metal,wire_length_um,174534
+rce_top_spare,bench_event_rate,1
+rce_top_spare,bench_pacing_latency_cycles,7
+rce_top_spare,bench_query_rate,1
+rce_top_spare,cell_area_um2,2612.55
+rce_top_spare,core_area_um2,46946
+rce_top_spare,die_area_um2,46946
+rce_top_spare,excepted_endpoints,336
+rce_top_spare,exceptions,16
+rce_top_spare,hold_slack_ns,0.005428
+rce_top_spare,max_delays_ns,15.84
+rce_top_spare,period_ns,0.84
+rce_top_spare,power_mw,182.289
+rce_top_spare,setup_slack_ns,0.025579
+rce_top_spare,synth_cells,11699
+rce_top_spare,timed_endpoints,14686
+rce_top_spare,wire_length_um,174270

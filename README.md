@@ -8,7 +8,9 @@ parameters and queues it to the bank that owns the flow. The engine is built
 in ASAP7 from one RTL as several products. Release 1.1 holds 1,024 flows (256
 a bank) with 29 register-file and SRAM macros at 1.19 GHz. Release 1.2 adds a
 speed grade at 1.25 GHz, and release 1.3 a derivative of 2,048 flows (512 a
-bank, 45 macros) at 1.19 GHz. Release 1.4 will be a spare base with ECO 2.
+bank, 45 macros) at 1.19 GHz. Release 1.4 is release 1.1 laid out again with
+spare cells at both levels, and ECO 2, a change of the `line_rate` register,
+made on its top in the metal layers alone.
 
 <img src="doc/images/rce_top_final.png" width="480" alt="routed top level">
 
@@ -35,18 +37,18 @@ section of the release.
 
 | target | required | 1.1 | 1.2, 1,250 MHz grade | 1.3, 2,048 flows | 1.4, spare base with ECO 2 |
 | --- | --- | --- | --- | --- | --- |
-| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-top-5) | 0.840 ns (f2048-top-5) | open |
-| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-top-5) | 1.0000 (f2048-top-5) | open |
-| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-top-5) | 7 (f2048-top-5) | open |
-| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-bank-2) | 16 (f2048-bank-4) | open |
-| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +28.0, +12.5 ps (grade-bank-2, grade-top-5) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | open |
-| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.4, +7.7 ps (grade-bank-2, grade-top-5) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | open |
-| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +3.4, +6.9 ps (grade-flat-2) | +5.9, +8.1 ps (f2048-flat-2) | open |
-| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, no rebudget (grade-flat-2) | 0 of 68 (f2048-flat-2) | open |
-| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.75% (grade-bank-2, grade-top-5) | 2.29% (f2048-bank-4, f2048-top-5) | open |
-| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 15,026, 18,382 (grade-bank-2, grade-top-5) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | open |
-| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.8 um (grade-top-5) | 10.776 to 10.824 um (f2048-top-5) | open |
-| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 191.0 mW (grade-top-5) | 225.6 mW (f2048-top-5) | open |
+| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-top-5) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-1) |
+| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-top-5) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-1) |
+| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-top-5) | 7 (f2048-top-5) | 7 (eco2-metal-1) |
+| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-bank-2) | 16 (f2048-bank-4) | 16 (spare-base-1) |
+| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +28.0, +12.5 ps (grade-bank-2, grade-top-5) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +27.0, +23.8 ps (spare-base-1, eco2-metal-1) |
+| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.4, +7.7 ps (grade-bank-2, grade-top-5) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +6.4, +5.4 ps (spare-base-1, eco2-metal-1) |
+| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +3.4, +6.9 ps (grade-flat-2) | +5.9, +8.1 ps (f2048-flat-2) | +21.5, +5.8 ps (eco2-metal-1) |
+| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, no rebudget (grade-flat-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-1) |
+| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.75% (grade-bank-2, grade-top-5) | 2.29% (f2048-bank-4, f2048-top-5) | 2.65% (spare-base-1) |
+| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 15,026, 18,382 (grade-bank-2, grade-top-5) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 14,394 and 18,514, with 360 and 1,023 spares (spare-base-1) |
+| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.8 um (grade-top-5) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-1) |
+| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 191.0 mW (grade-top-5) | 225.6 mW (f2048-top-5) | 182.3 mW (eco2-metal-1) |
 
 ## Status
 
@@ -76,12 +78,12 @@ goes to `build/`.
 | command | result |
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
-| `make signoff` | every product rebuilt to GDS, `signoff` on all eight configurations, and the own checks |
+| `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
 | `make ci` | the landing checks (31 steps, 0 failed, in 9 minutes on a clean clone of commit 01843e5) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
-| `make eco`, `make grade`, `make f2048` | ECO 1, the grade and the derivative, each in its own build folder |
+| `make eco`, `make grade`, `make f2048`, `make spare`, `make metal` | ECO 1, the grade, the derivative, the spare base and ECO 2, each in its own build folder |
 
 Releases, Building, lists every other command.
 
