@@ -1449,3 +1449,74 @@ rule of Timing constraints, and the bank port budgets are the derivative's
 own set (Port budgets, Bank ports of the derivative of 2,048 flows). None of
 these views may be used with the layouts of release 1.1, nor theirs with the
 derivative.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1 laid out again with spare cells, with ECO 2 made
+on its top in the metal layers (specification, Spare cells and ECO 2). Pins,
+outlines, the bank's pin places, the port budgets, the clocks, the bump
+positions of Power grid and the timing constraints are those of release 1.1,
+so the chip sees it as release 1.1. Only the layouts, the netlists and the
+bank's timing views differ, and none of them may be mixed with those of
+release 1.1.
+
+Software sees one change. A write of 0 to ``line_rate`` stores 1 and reads
+back 1, where release 1.1 stores 0 and stops every grant.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds groups of spare cells for later changes in the metal layers
+(Floorplan, Spare cells): 24 groups of 15 in each bank and 67 in the top,
+two of them with a decode mix beside the configuration registers. A spare is
+named ``spare_<group>_<kind>_<index>``, and every input of a group is tied to
+its tie-low cell's net ``spare_<group>_low``. ECO 2 used eight spares of the
+top's groups ``corner6`` and ``corner7`` (run record ECO 2 in metal layers),
+so these two groups have fewer left. A change at the chip level can take the
+top's spares as ECO 2 did, with ``eco/metal.tcl`` as its pattern, and a
+change inside a bank needs a new bank layout of its own, since the four
+instances share one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spares
+     - of which flops
+     - reach of a group
+   * - ``rce_bank``
+     - 24
+     - 360
+     - 24
+     - every cell within 10.5 um
+   * - ``rce_top``
+     - 67
+     - 1,023
+     - 67
+     - every cell within 14.0 um
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The spares add leakage only, 0.1 uW in a bank and 0.3 uW in the top at the
+power corner. The static drops of the spare base are those of release 1.1
+within 0.02%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - release 1.1 (mW)
+     - release 1.4 (mW)
+   * - each bank (``rce_bank``)
+     - 38.6
+     - 38.7
+   * - whole engine (``rce_top``)
+     - 181.6
+     - 182.3
+
+The figures are those of runs spare-base-1 and eco2-metal-1. Release 1.4's
+hand-off folder is ``build/handoff/release-1.4``, with the views listed under
+Hand-off views, made from the spare base's bank and the ECO 2 top.
