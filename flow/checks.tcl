@@ -2,9 +2,19 @@ set design_input $::env(LEVEL_DIR)/place.odb
 source flow/open.tcl
 set failures {}
 
-# every endpoint constrained
+# Every endpoint constrained. Spare flops have their clock pin tied low, so a
+# list of unclocked pins that names only spare_* flops is no gap.
 check_setup -verbose > $stage_dir/checks.setup.txt
-if {[file size $stage_dir/checks.setup.txt] > 0} {
+set stream [open $stage_dir/checks.setup.txt]
+set lines [split [string trim [read $stream]] \n]
+close $stream
+set spare_clocks [llength [lsearch -all -regexp $lines {^\s+spare_[^/]+_flop_[0-9]+/CLK$}]]
+if {$spare_clocks > 0 && [llength $lines] == $spare_clocks + 1
+    && [regexp "^Warning: There are $spare_clocks unclocked register/latch pins.$" [lindex $lines 0]]} {
+  puts "note: $spare_clocks spare flops with their clock tied low left out of the setup check"
+  set lines {}
+}
+if {[llength $lines] > 0} {
   lappend failures "constraints leave gaps, see checks.setup.txt"
 }
 

@@ -255,5 +255,6 @@ foreach point $points {
   puts $plan $line
 }
 close $plan
+global_connect
 puts [format "spares: %d groups, %d cells, %d groups added for reach, grid rows %.2f um apart" \
   [llength $points] $spare_count $added $step_y]
