@@ -53,6 +53,15 @@ level built again.
      - group ``g15`` placed 15.9 um from its point
      - a 4.3 um span between a queue macro and ``u_bank0`` holds no site
      - spans under 8 um get no group
+   * - bank, placed (clean-clone landing checks)
+     - flow check: 720 supply pins not connected, and 24 unclocked register
+       pins, all spare flops' clocks
+     - the stage made cells after the supplies were joined, and a tied-low
+       clock is no clock to the timer's setup check
+     - the stage joins its cells to the supplies (``global_connect``), and
+       the flow check leaves out unclocked pins when every one is a spare
+       flop's clock; with one real flop's clock cut it still fails. The final
+       DEFs of both levels and of ECO 2 stayed the same (same hashes)
 
 Sign-off
 --------
