@@ -31,17 +31,25 @@ checks.
      - release 1.2 and the derivative of 2,048 flows (0.840 ns)
      - release-4
    * - 1.4
-     - open
+     - 1d18c36
      - release 1.1 laid out again with spare cells, and ECO 2 in metal
        layers on its top
-     - open
+     - release-5
 
 Release 1.4
 -----------
 
-Release 1.4 is release 1.1 laid out again with spare cells at both levels
-(the spare base), with ECO 2 made on the spare base's top in the metal layers
-alone (specification, Spare cells and ECO 2). Its configurations are
+Release 1.4 is commit 1d18c36. It is release 1.1 laid out again with spare
+cells at both levels (the spare base), with ECO 2 made on the spare base's
+top in the metal layers alone (specification, Spare cells and ECO 2). From a
+clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
+releases 1.0 to 1.3 with final layouts equal to those of run release-4,
+built the spare base and ECO 2 with final layouts equal to those of runs
+spare-base-1 and eco2-metal-1, and gave ``SIGNOFF PASS`` with the release
+bars on all eleven configurations. Every own check passed (91 steps, 0
+failed) and the hand-off views of the four products were written, with
+nothing pending (run release-5, 95 minutes, record Release 1.4).
+``runs/release-5.layouts.sha256`` holds the hashes of all eleven final DEFs. Its configurations are
 ``rce_bank_spare``, ``rce_top_spare`` and ``rce_top_metal``. The bank of
 release 1.4 is the spare base's, and its top is the spare base's top with
 ECO 2.
@@ -743,5 +751,7 @@ These items are open in release 1.4.
   lanes, which sign-off's comparison leaves to random cycles in the spare
   base alike. An own proof of the whole top was inconclusive and is not
   run (run record ECO 2 in metal layers).
-* The DRC deck checks a draw of windows at each level, as in the items above.
+* The DRC deck checks a draw of windows at each level. Two more draws passed
+  on the spare base's bank and the ECO 2 top (run drc-seeds-2), and the
+  windows that no draw took were not run.
 

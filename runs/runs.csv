@@ -75,3 +75,5 @@ eco2-function-1,rce_top,function checks of ECO 2 on RTL,,,,,,,line_rate run (wri
 spare-base-1,rce_bank,sign-off PASS,27.0,0.0,6.4,0,0,2188.2,release 1.1 laid out again with 24 spare groups (360 cells); 38.68 mW of 39.0; drop 0.42%; worst reach 10.48 um of 11
 spare-base-1,rce_top,sign-off PASS,25.6,0.0,5.4,0,0,2612.5,67 spare groups (1023 cells; 15 in channels); 182.29 mW of 184; drop 2.23%; worst reach 13.94 um of 14.5; flat 21.5 / 5.8 ps; 0 of 68 outside the release's budgets
 eco2-metal-1,rce_top,sign-off PASS,23.8,0.0,5.4,0,0,2612.5,ECO 2 in metal layers on the spare base's top; 8 spares from corner6 and corner7 within 8.6 um; 31 nets rerouted; no cell added removed moved or resized; line_rate[0] setup 195.1 to 194.2 ps; flat 21.5 / 5.8 ps
+drc-seeds-2,both,DRC on two more draws of windows of release 1.4,,,,,0,,layouts of spare-base-1 and eco2-metal-1 (release-5 hashes); --seed 2 and --seed 3 passed at rce_bank_spare (36 of 72 windows each) and rce_top_metal (96 of 476 each)
+release-5,all,make signoff --release from a clean checkout,23.8,0.0,5.4,0,0,,commit 1d18c36; release 1.4 = spare base with ECO 2; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 to 1.3 equal release-4; spare base and ECO 2 equal spare-base-1 and eco2-metal-1; 91 steps passed 0 failed; 95 minutes

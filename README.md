@@ -27,8 +27,8 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts, which run release-4 rebuilt
-from a clean checkout of commit 4623768 and signed off again. Each cell names
+The figures are those of the signed-off layouts, which run release-5 rebuilt
+from a clean checkout of commit 1d18c36 and signed off again. Each cell names
 the run that measured its figure. Bank and top figures are given in that
 order. Figures of paths through the memories and of the memories' power are
 estimates, because the memories are modelled by typical-only views and stated
@@ -52,21 +52,22 @@ section of the release.
 
 ## Status
 
-Release 1.3 (commit 4623768) is signed off. In run release-4, every level
-was rebuilt from a clean checkout by `make signoff SIGNOFF_ARGS=--release`,
-all eight configurations passed sign-off under the release bars, and all 60
-of the project's own steps passed with nothing pending. Release 1.4 has not
-been measured.
+Release 1.4 (commit 1d18c36) is signed off. In run release-5, every level
+of every product was rebuilt from a clean checkout by `make signoff
+SIGNOFF_ARGS=--release`, releases 1.0 to 1.3 came out with the layouts of
+run release-4, all eleven configurations passed sign-off under the release
+bars, and all 91 of the project's own steps passed with nothing pending.
 
 No check fails, and the items left open are listed in Releases, Open items.
-A few scrubber mutants survive the full-width benches and are caught only by
-the reduced-width scrubber test, which sign-off cannot run. Two top mutants of
-the derivative leave every bench output unchanged but are not proved
-equivalent by sign-off. DRC is run on a draw of windows. Sign-off compares
-part of the bank's pacing product with its netlist by random simulation only,
-though the equivalence proofs pass. Flat setup at SS is thin on the grade's
-query inputs (3.4 ps) and on the derivative's hop lane (5.9 ps). No run
-reaches the scrubber's wrapped count at full width.
+A few scrubber mutants, and one of the derivative's clock gate enables,
+survive the full-width benches and are caught only by reduced-width or
+module tests, which sign-off cannot run. The derivative's top mutant 103
+leaves every bench output unchanged and is proved so only at the release's
+widths. DRC is run on a draw of windows. Sign-off compares part of
+the pacing product and of the hop lanes with their netlists by random
+simulation only, though the equivalence proofs pass. Flat setup at SS is thin
+on the grade's query inputs (3.4 ps) and the derivative's hop lane (5.9 ps).
+No run reaches the scrubber's wrapped count at full width.
 
 ## Building
 
@@ -79,7 +80,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (31 steps, 0 failed, in 9 minutes on a clean clone of commit 01843e5) |
+| `make ci` | the landing checks (42 steps, 0 failed, in 13 minutes on a clean clone of commit 1d18c36) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
