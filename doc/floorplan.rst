@@ -631,9 +631,9 @@ clock buffers that the later stages put there.
 
 Of the top's groups, eight lie in the ``corner`` region (six of the grid and
 the two decode groups, at the centres of the configuration registers and of
-the ring node) and four in the ``pacing`` region. The plan's count of about
-50 groups in the top covered the west column and the strips; the channels,
-which held 17 buffers in the release's top, add 15.
+the ring node) and four in the ``pacing`` region. The first estimate of about
+50 groups in the top counted the west column and the strips only. The
+channels, which held 17 buffers in the release's top, add 15.
 
 The spare base's final layouts hold, beside the spares, 14,034 logic cells
 in the bank and 17,491 in the top, against 13,530 and 16,910 in release 1.1.

@@ -743,8 +743,8 @@ These items are open in release 1.4.
 * The spare base's top keeps release 1.1's survivors (mutants 7, 91, 92 and
   102), and ECO 2's draw the same four, as in the items above.
 * The top's spares take 5.2% of its cell area (1,023 cells in 67 groups)
-  against the plan's estimate of about 3%, because the channels between the
-  banks, which the plan did not count, take 15 groups (Floorplan, Spare
+  against a first estimate of about 3%, because the channels between the
+  banks, which that estimate left out, take 15 groups (Floorplan, Spare
   cells).
 * ECO 2's final netlist is proved equal to the synthesis of the patched RTL,
   and to the patched RTL itself at every compare point but 252 of the hop
