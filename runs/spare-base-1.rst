@@ -156,6 +156,9 @@ Liberty energy but not the stated macro power or the banks):
 
 The spares add leakage only, 0.1 uW in a bank and 0.3 uW in the top at the
 power corner. The rest of the difference is the new layout's clock tree.
+``scripts/power_share.py`` stops with a ``fail:`` line and exit 1 on a report
+that is missing, lacks a column or holds an unreadable value; the missing
+case was seen by hand.
 
 Not run
 -------
