@@ -73,7 +73,7 @@ place: $(LEVEL_DIR)/place.odb
 $(LEVEL_DIR)/synth.stamp: FORCE
 	@python3 scripts/stamp.py $@ tools/synth.tcl $(SDC) $(RTL_FILES) $(SYNTH_LIBS) "=$(DONT_USE)" $(if $(SYNTH_OPTIONS),"=$(SYNTH_OPTIONS)")
 $(LEVEL_DIR)/floorplan.stamp: $(LEVEL_DIR)/synth.v FORCE
-	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/synth.v $(FLOORPLAN_TCL) flow/open.tcl $(SDC) "=$(DONT_USE)"
+	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/synth.v $(FLOORPLAN_TCL) $(if $(PIN_TABLE),flow/fixed_pins.tcl $(PIN_TABLE)) flow/open.tcl $(SDC) "=$(DONT_USE)"
 $(LEVEL_DIR)/pdn.stamp: $(LEVEL_DIR)/floorplan.odb FORCE
 	@python3 scripts/stamp.py $@ $(GRADE_SETTINGS) $(LEVEL_DIR)/floorplan.odb $(PDN_TCL) flow/open.tcl
 $(LEVEL_DIR)/scan.stamp: $(LEVEL_DIR)/pdn.odb FORCE
@@ -422,7 +422,7 @@ signoff:
 HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
 GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
 F2048_HANDOFF_DIR ?= $(BUILD)/handoff/f2048
-SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4
+SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4.1
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
 handoff:
@@ -437,7 +437,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views GRADE=_spare BUILD=$(METAL_BUILD) HANDOFF_DIR=$(SPARE_HANDOFF_DIR)
 
 # Release 1.1 is release 1.0 with ECO 1, and its top's layout is the release's merged with the ECO bank's
-# GDS. The grade's and the derivative's layouts are their own. Release 1.4 is the spare base's bank and its
+# GDS. The grade's and the derivative's layouts are their own. Release 1.4.1 is the spare base's bank and its
 # top with ECO 2 in metal layers.
 HANDOFF_WRITERS_ := eco-bank eco-top eco-views
 HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views

@@ -86,31 +86,36 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# pins by interface, south and north edges clear of the macro columns
-set clear [expr {$margin + 8.36 + $halo + 1.0}]
-set middle [expr {$die_width / 2.0}]
-set east_limit [expr {$die_width - $clear}]
-set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*] bank_ready} \
-  -region bottom:$clear-[expr {$clear + 6.0}]
-set event_west {ev_valid}
-set event_east {ev_credit}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend event_west "ev_data\[$bit\]"
-  lappend event_east "ev_data\[[expr {$bit + 32}]\]"
+# pins from an earlier layout where the settings give a table, else by interface
+if {[info exists ::env(PIN_TABLE)]} {
+  source flow/fixed_pins.tcl
+} else {
+  # pins by interface, south and north edges clear of the macro columns
+  set clear [expr {$margin + 8.36 + $halo + 1.0}]
+  set middle [expr {$die_width / 2.0}]
+  set east_limit [expr {$die_width - $clear}]
+  set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*] bank_ready} \
+    -region bottom:$clear-[expr {$clear + 6.0}]
+  set event_west {ev_valid}
+  set event_east {ev_credit}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend event_west "ev_data\[$bit\]"
+    lappend event_east "ev_data\[[expr {$bit + 32}]\]"
+  }
+  set_io_pin_constraint -pin_names $event_west \
+    -region bottom:[expr {$clear + 6.0}]-[expr {$middle - 1.5}]
+  set_io_pin_constraint -pin_names {core_clk core_rst_n} \
+    -region bottom:[expr {$middle - 1.5}]-[expr {$middle + 1.5}]
+  set_io_pin_constraint -pin_names $event_east \
+    -region bottom:[expr {$middle + 1.5}]-$east_limit
+  set_io_pin_constraint -pin_names {cfg_line_rate[*] cfg_max_stage[*] cfg_burst_cap[*]} \
+    -region top:$clear-[expr {$middle - 6.0}]
+  set_io_pin_constraint -pin_names {pq_valid pq_flow[*] pq_len[*]} \
+    -region top:[expr {$middle - 6.0}]-[expr {$middle + 6.0}]
+  set_io_pin_constraint -pin_names {pa_valid pa_grant pa_rate[*] scrub_hold} \
+    -region top:[expr {$middle + 6.0}]-$east_limit
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 }
-set_io_pin_constraint -pin_names $event_west \
-  -region bottom:[expr {$clear + 6.0}]-[expr {$middle - 1.5}]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} \
-  -region bottom:[expr {$middle - 1.5}]-[expr {$middle + 1.5}]
-set_io_pin_constraint -pin_names $event_east \
-  -region bottom:[expr {$middle + 1.5}]-$east_limit
-set_io_pin_constraint -pin_names {cfg_line_rate[*] cfg_max_stage[*] cfg_burst_cap[*]} \
-  -region top:$clear-[expr {$middle - 6.0}]
-set_io_pin_constraint -pin_names {pq_valid pq_flow[*] pq_len[*]} \
-  -region top:[expr {$middle - 6.0}]-[expr {$middle + 6.0}]
-set_io_pin_constraint -pin_names {pa_valid pa_grant pa_rate[*] scrub_hold} \
-  -region top:[expr {$middle + 6.0}]-$east_limit
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
 write_db $stage_dir/floorplan.odb
 write_def $stage_dir/floorplan.def

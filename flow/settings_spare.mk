@@ -15,3 +15,8 @@ export SPARE_EXTRA = $(SPARE_EXTRA_$(LEVEL))
 
 # bank core of the release's frozen outline, 57.888 x 113.940 um less the 1.08 um margin
 export BANK_CORE_SIZE := 55.728 111.780
+
+# every pin of each level where release 1.1's final layout has it
+PIN_TABLE_rce_bank := flow/pins/rce_bank.txt
+PIN_TABLE_rce_top := flow/pins/rce_top.txt
+export PIN_TABLE = $(PIN_TABLE_$(LEVEL))

@@ -1,4 +1,5 @@
-# Spare base of release 1.4, in its own build folder: release 1.1's sources laid out again with spare cells
+# Spare base of release 1.4.1, in its own build folder: release 1.1's sources laid out again with spare cells on
+# release 1.1's pins
 SPARE_BUILD := $(BUILD)/spare
 spare_make = $(MAKE) --no-print-directory GRADE=_spare BUILD=$(SPARE_BUILD)
 .PHONY: spare spare-bank spare-views spare-top
@@ -38,3 +39,59 @@ spare-images:
 	$(call spare_image,$(SPARE_BUILD)/rce_bank/final.def,rce_bank_spare_final,0.1,spare_*,$(spare_bank_lefs))
 	$(call spare_image,$(SPARE_BUILD)/rce_top/final.def,rce_top_spare_final,0.25,spare_*,$(spare_top_lefs))
 	IMAGE_AREA="0 0 60 40" $(call spare_image,$(METAL_TOP)/final.def,rce_top_metal_corner,0.04,$$(awk '/^spare /{print $$2}' $(METAL_TOP)/eco.record.txt),$(spare_top_lefs))
+
+# release 1.1's pins at each level, as the spare base's floorplans place them, and the tables written again
+# from the layouts that make builds, which must equal the committed ones
+.PHONY: pin-tables pin-tables-check pin-tables-check-fails pins-placed
+PIN_SOURCE_rce_bank := $(BUILD)/eco1/rce_bank/final.odb
+PIN_SOURCE_rce_top := $(BUILD)/eco1/rce_top/final.odb
+pin_table = mkdir -p $(dir $(2)) && PIN_SOURCE=$(1) PIN_TABLE_OUT=$(2) PIN_RELEASE="$(3)" \
+  $(PNR) -no_init -no_splash -exit -threads 1 -log $(2).log flow/pin_table.tcl > /dev/null || (tail -20 $(2).log; exit 1)
+pin-tables:
+	$(call pin_table,$(PIN_SOURCE_rce_bank),flow/pins/rce_bank.txt,release 1.1)
+	$(call pin_table,$(PIN_SOURCE_rce_top),flow/pins/rce_top.txt,release 1.1)
+pin-tables-check:
+	$(call pin_table,$(PIN_SOURCE_rce_bank),$(BUILD)/pins/rce_bank.txt,release 1.1)
+	$(call pin_table,$(PIN_SOURCE_rce_top),$(BUILD)/pins/rce_top.txt,release 1.1)
+	python3 scripts/same_table.py $(BUILD)/pins/rce_bank.txt $(or $(PIN_TABLE_CHECKED),flow/pins/rce_bank.txt)
+	python3 scripts/same_table.py $(BUILD)/pins/rce_top.txt flow/pins/rce_top.txt
+
+# the placed level's pins against its table
+pins-placed:
+	$(call pin_table,$(LEVEL_DIR)/place.odb,$(BUILD)/pins/$(LEVEL)_placed.txt,the placed level)
+	python3 scripts/same_table.py $(BUILD)/pins/$(LEVEL)_placed.txt $(PIN_TABLE)
+
+# the bank's table with one pin moved by a track must fail
+pin-tables-check-fails:
+	mkdir -p $(BUILD)/pins/bad
+	awk '$$1 == "bank_ready" { $$3 += 192; $$5 += 192 } { print }' flow/pins/rce_bank.txt > $(BUILD)/pins/bad/rce_bank.txt
+	! $(MAKE) --no-print-directory pin-tables-check PIN_TABLE_CHECKED=$(BUILD)/pins/bad/rce_bank.txt
+
+# sign-off's frozen check of each product's pins against release 1.1's final layouts, with the largest move;
+# the grade keeps its own pin places, so its differences are reported, not failed
+.PHONY: pins-compare
+PINS_SPARE ?= $(SPARE_BUILD)
+PINS_METAL ?= $(BUILD)/eco2
+PINS_GRADE ?= $(BUILD)/grade1250
+PINS_OUT ?= $(BUILD)/pins
+pins_products = spare-bank:rce_bank:$(PINS_SPARE)/rce_bank:$(PINS_SPARE)/rce_bank/views \
+  spare-top:rce_top:$(PINS_SPARE)/rce_top:$(PINS_SPARE)/rce_bank/views \
+  metal-top:rce_top:$(PINS_METAL)/rce_top:$(PINS_SPARE)/rce_bank/views \
+  grade-bank:rce_bank:$(PINS_GRADE)/rce_bank:$(PINS_GRADE)/rce_bank/views \
+  grade-top:rce_top:$(PINS_GRADE)/rce_top:$(PINS_GRADE)/rce_bank/views
+pins-compare:
+	mkdir -p $(PINS_OUT)
+	$(foreach product,$(pins_products),$(call pins_compare,$(subst :, ,$(product)))$(newline))
+define pins_compare
+signoff run signoff/pins/$(word 2,$(1)).toml -D layout=$(word 3,$(1))/final.def \
+  $(if $(filter rce_top,$(word 2,$(1))),-D bank_views=$(word 4,$(1))) \
+  --only frozen --out $(PINS_OUT)/$(word 1,$(1)) > $(PINS_OUT)/$(word 1,$(1)).log 2>&1; \
+  grep -qE '^SIGNOFF (PARTIAL|FAIL) ' $(PINS_OUT)/$(word 1,$(1)).log
+$(call pin_table,$(word 3,$(1))/final.odb,$(PINS_OUT)/$(word 1,$(1)).txt,$(word 1,$(1)))
+python3 scripts/pin_moves.py $(word 1,$(1)) $(PINS_OUT)/$(word 1,$(1))/report.json flow/pins/$(word 2,$(1)).txt \
+  $(PINS_OUT)/$(word 1,$(1)).txt
+endef
+define newline
+
+
+endef

@@ -63,13 +63,14 @@ step "derivative floorplan check fails on a closed channel" make --no-print-dire
 step "rce_bank derivative placed netlist equivalent to RTL" make --no-print-directory f2048-equivalence CHECK_STAGE=placed
 step "rce_bank derivative early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_f2048 BUILD=build/f2048
 
-# spare base of release 1.4 and ECO 2
+# spare base of release 1.4.1 and ECO 2
 step "ECO 2 sources, patches applied" make --no-print-directory eco2-source
 for config in rce_bank_spare rce_top_spare rce_top_metal; do
   step "$config function" signoff run signoff/$config.toml --only lock,design,bench --out build/signoff/$config.function -j 4
 done
 step "ECO 2 line rate test fails on release 1.1" make --no-print-directory eco2-fails
 step "rce_bank spare base flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank GRADE=_spare BUILD=build/spare
+step "rce_bank spare base pins as release 1.1's table" make --no-print-directory pins-placed LEVEL=rce_bank GRADE=_spare BUILD=build/spare
 step "rce_bank spare base spares" make --no-print-directory check-spares LEVEL=rce_bank CHECK_STAGE=placed GRADE=_spare BUILD=build/spare
 step "rce_bank spare base placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank GRADE=_spare BUILD=build/spare
 step "rce_bank spare base early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_spare BUILD=build/spare

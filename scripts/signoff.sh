@@ -100,9 +100,11 @@ step "derivative own targets" make --no-print-directory own-checks CHECK_STAGE=f
 step "derivative interfaces of the top" make --no-print-directory interface-timing LEVEL=rce_top GRADE=_f2048 BUILD=$f2048
 step "derivative power and drop by rail" make --no-print-directory f2048-power-record
 
-# spare base of release 1.4, and ECO 2 in metal layers on its top
+# spare base of release 1.4.1 on release 1.1's pins, and ECO 2 in metal layers on its top
 spare=build/spare
 metal=build/eco2
+step "release 1.1 pin tables written again from its layouts" make --no-print-directory pin-tables-check
+step "pin table check fails on a moved pin" make --no-print-directory pin-tables-check-fails
 step "spare base rce_bank to GDS" make --no-print-directory spare-bank
 step "spare base rce_bank views" make --no-print-directory spare-views
 step "spare base rce_bank sign-off" verdict rce_bank_spare
@@ -133,7 +135,8 @@ for build in $spare $metal; do
 done
 step "spare base flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_spare BUILD=$spare
 step "spare base and ECO 2 power and drop by rail" make --no-print-directory spare-power-record
-step "layouts of releases 1.0 to 1.3 equal to those of run release-4" sha256sum --check runs/release-4.layouts.sha256
+step "pins of the spare base, ECO 2 and the grade against release 1.1" make --no-print-directory pins-compare
+step "layouts of releases 1.0 to 1.3 equal to those of run release-5" sha256sum --check <(grep -v -e build/spare -e build/eco2 runs/release-5.layouts.sha256)
 step "hand-off views of every product" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do

@@ -129,3 +129,9 @@ built = "build/spare/rce_bank/views/rce_bank.lef"
 [[rebuilt]]
 committed = "views/rce_bank_spare/rce_bank_*.lib"
 built = "build/spare/rce_bank/views/rce_bank_*.lib"
+
+# release 1.1's bank pins, which the floorplan takes from that layout, so that the chip sees release 1.1
+[frozen]
+start = "build/eco1/rce_bank/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the spare base keeps release 1.1's ports, pin places and outline; cells, clock tree and wires are laid out again"

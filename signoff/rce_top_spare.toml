@@ -92,3 +92,9 @@ scheme = "qualified"
 from = ["u_config.response_data", "u_config.response_error"]
 to = ["u_ring_node.held", "u_ring_node.status"]
 reason = "read data and error held from before the acknowledge rises until the request falls"
+
+# release 1.1's top pins, which the floorplan takes from that layout, so that the chip sees release 1.1
+[frozen]
+start = "build/eco1/rce_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the spare base keeps release 1.1's ports, pin places and outline; cells, clock tree and wires are laid out again"

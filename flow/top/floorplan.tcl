@@ -93,36 +93,41 @@ for {set bank 1} {$bank < 4} {incr bank} {
 create_blockage -region "[expr {$bank_x(3) + $bank_width}] $south_strip $die_width [expr {$south_strip + $bank_height}]" -soft
 create_blockage -region "[expr {$queue_x + $queue_width}] $south_strip $bank_x(0) [expr {$south_strip + $bank_height}]" -soft
 
-# pins by interface, the pacing pins at the middle of the die or, where the settings ask, of the bank row
-set middle [expr {$die_width / 2}]
-if {[info exists ::env(PACING_OVER_BANKS)]} {
-  set middle [expr {($bank_x(0) + $bank_x(3) + $bank_width) / 2}]
-}
-set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*] fb_ready}] \
-  -region left:2-[expr {$class_y - 2}]
-set_io_pin_constraint -pin_names [get_ports {pq_* pa_*}] \
-  -region top:[expr {$middle - 24}]-[expr {$middle + 24}]
-set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_* ring_node_id[*] ring_clk ring_rst_n}] \
-  -region bottom:2-[expr {$west_column * 0.6}]
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}] \
-  -region bottom:[expr {$west_column * 0.6 + 2}]-[expr {$west_column - 2}]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set chains {}
-  for {set chain 0} {$chain < 4} {incr chain} {
-    lappend chains scan_in[[expr {4 * $bank + $chain}]] scan_out[[expr {4 * $bank + $chain}]]
+# pins from an earlier layout where the settings give a table, else by interface
+if {[info exists ::env(PIN_TABLE)]} {
+  source flow/fixed_pins.tcl
+} else {
+  # pins by interface, the pacing pins at the middle of the die or, where the settings ask, of the bank row
+  set middle [expr {$die_width / 2}]
+  if {[info exists ::env(PACING_OVER_BANKS)]} {
+    set middle [expr {($bank_x(0) + $bank_x(3) + $bank_width) / 2}]
   }
-  set_io_pin_constraint -pin_names [get_ports $chains] \
-    -region bottom:[expr {$bank_x($bank) + 2}]-[expr {$bank_x($bank) + $bank_width - 2}]
-}
+  set_io_pin_constraint -pin_names [get_ports {fb_valid fb_data[*] fb_ready}] \
+    -region left:2-[expr {$class_y - 2}]
+  set_io_pin_constraint -pin_names [get_ports {pq_* pa_*}] \
+    -region top:[expr {$middle - 24}]-[expr {$middle + 24}]
+  set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_* ring_node_id[*] ring_clk ring_rst_n}] \
+    -region bottom:2-[expr {$west_column * 0.6}]
+  set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}] \
+    -region bottom:[expr {$west_column * 0.6 + 2}]-[expr {$west_column - 2}]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set chains {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend chains scan_in[[expr {4 * $bank + $chain}]] scan_out[[expr {4 * $bank + $chain}]]
+    }
+    set_io_pin_constraint -pin_names [get_ports $chains] \
+      -region bottom:[expr {$bank_x($bank) + 2}]-[expr {$bank_x($bank) + $bank_width - 2}]
+  }
 
-# M5 pins on the south and north edges keep 0.1 um clear of the M5 strap pairs of the power grid, which
-# start 0.24 um in and repeat every 5.4 um, because the router cannot leave a pin that hugs a strap.
-set excludes {}
-for {set x 0.24} {$x < $die_width} {set x [expr {$x + 5.4}]} {
-  set span [format "%.3f-%.3f" [expr {max(0.0, $x - 0.1)}] [expr {$x + 0.412}]]
-  lappend excludes -exclude bottom:$span -exclude top:$span
+  # M5 pins on the south and north edges keep 0.1 um clear of the M5 strap pairs of the power grid, which
+  # start 0.24 um in and repeat every 5.4 um, because the router cannot leave a pin that hugs a strap.
+  set excludes {}
+  for {set x 0.24} {$x < $die_width} {set x [expr {$x + 5.4}]} {
+    set span [format "%.3f-%.3f" [expr {max(0.0, $x - 0.1)}] [expr {$x + 0.412}]]
+    lappend excludes -exclude bottom:$span -exclude top:$span
+  }
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excludes
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 {*}$excludes
 
 write_db $stage_dir/floorplan.odb
 write_def $stage_dir/floorplan.def
