@@ -461,8 +461,11 @@ rate of 1 sound, and showed the faults below.
        and the decode gate.
      - the ECO bench's reads after reset and after reads, its runs in the
        four-state simulator (run record ECO 2 function checks), and
-       sign-off's equivalence of the ECO top with the patched RTL (run
-       record ECO 2 in metal layers)
+       sign-off's equivalence check (``equiv``) of the ECO top's final
+       netlist with the synthesis of the patched RTL, a full proof of the
+       ``line_rate`` cone; sign-off's comparison with the patched RTL
+       (``rtl``) leaves 173 of the hop lanes' points to random cycles (run
+       record ECO 2 again)
    * - K5
      - At a 15 um pitch the top's free area needs about 72 groups against
        the plan's 20 to 30, and with 30 some cells lie about 16 um from one.
@@ -471,5 +474,6 @@ rate of 1 sound, and showed the faults below.
        document derives the counts: 48 groups over the west column and
        strips, 15 in the channels between banks, three extra and one for a
        cell out of reach.
-     - the spare check's distance figure at each level, 10.48 um in the bank
-       and 13.94 um in the top (run record Spare base)
+     - the spare check's distance figure at each level, 10.25 um in the bank
+       and 13.81 um in the top (run record Spare base on release 1.1's
+       pins; 10.48 and 13.94 um in release 1.4, run record Spare base)

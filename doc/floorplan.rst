@@ -476,11 +476,14 @@ their layouts. On the signed-off top the pacing pins lie from 206.99 to
 Spare cells
 -----------
 
-The spare base of release 1.4 is release 1.1 laid out again with groups of
+The spare base of release 1.4.1 is release 1.1 laid out again with groups of
 spare cells at both levels, so that a later change of function can be made in
-the metal layers alone (specification, Spare cells). Its outlines, macro and
-pin places, strips, regions, power grid and bump sources are those of the
-release. The groups are placed by a stage of their own
+the metal layers alone (specification, Spare cells). Its outlines, macro
+places, strips, regions, power grid and bump sources are those of the
+release. Its pins are placed from a table of release 1.1's final layout of
+each level (``flow/pins/``, written by ``make pin-tables`` from those
+layouts), not by the pin placer, whose places follow the netlist: in release
+1.4 it moved 144 of the bank's 163 signal pins and 459 of the top's 497. The groups are placed by a stage of their own
 (``flow/spares.tcl``), which runs after global placement and before the
 scan stitch, the repairs and detailed placement, so that the legalizer and
 the router treat a spare as any other cell.
@@ -606,12 +609,12 @@ clock buffers that the later stages put there.
      - 0
      - 24
      - 360 (24 flops)
-     - 47.2 um2, 2.2% of 2,188 um2
+     - 47.2 um2, 2.2% of 2,149 um2
    * - top, west column and strips
      - 48
      - 3 (two decode groups, pacing)
-     - 1
-     - 52
+     - 3
+     - 54
      -
      -
    * - top, channels
@@ -624,10 +627,10 @@ clock buffers that the later stages put there.
    * - top
      - 63
      - 3
-     - 1
-     - 67
-     - 1,023 (67 flops)
-     - 134.5 um2, 5.2% of 2,613 um2
+     - 3
+     - 69
+     - 1,053 (69 flops)
+     - 138.4 um2, 5.4% of 2,565 um2
 
 Of the top's groups, eight lie in the ``corner`` region (six of the grid and
 the two decode groups, at the centres of the configuration registers and of
@@ -635,8 +638,15 @@ the ring node) and four in the ``pacing`` region. The first estimate of about
 50 groups in the top counted the west column and the strips only. The
 channels, which held 17 buffers in the release's top, add 15.
 
-The spare base's final layouts hold, beside the spares, 14,034 logic cells
-in the bank and 17,491 in the top, against 13,530 and 16,910 in release 1.1.
-The largest distance from a cell to a group centre is 10.48 um in the bank
-and 13.94 um in the top, and no group's placed centre lies more than 2.7 um
-from its planned point (run record Spare base).
+The counts are those of release 1.4.1. The groups for reach follow global
+placement: release 1.4, on other pin places, had one in the top (67 groups,
+1,023 spares). The spare base's final layouts hold, beside the spares,
+13,611 logic cells in the bank and 16,683 in the top, against 13,530 and
+16,910 in release 1.1. The largest distance from a cell to a group centre is
+10.25 um in the bank and 13.81 um in the top. The grid groups' placed
+centres lie within about 2 um of their planned points. Two of the top's reach
+groups, ``g56`` and ``g57``, were planned at cells in the 4.3 um gap between
+the queue macros and ``u_bank0``, which holds no site, and the legalizer put
+them west of the queue column, about 11 and 12.4 um from their points; the
+spare check's reach figure counts their placed centres (run record Spare base
+on release 1.1's pins).

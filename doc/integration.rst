@@ -758,8 +758,14 @@ time, and the number of scan chains and their clocks are therefore those
 given above. So are the outlines, the pin edges, the routing layers and the
 shares of the static drop. The figures above that come from a layout (pin
 positions, insertion delays, chain lengths, drops and power) are those of
-release 1.1. The grade keeps the pin positions of release 1.1. Its power is
-given below. Its mean clock insertion delays, from the top's clock pin, are
+release 1.1. The grade's pin places are its own: its pin placer placed them
+from its own netlists on release 1.1's edges and layers, and sign-off's
+``frozen`` check against release 1.1's final layouts (run record Pins against
+release 1.1) finds 147 of the bank's 163 signal pins elsewhere (128 out of
+release 1.1's order, largest move 9.60 um, ``ev_data[58]``) and 467 of the
+top's 497 (410 out of order, largest move 90.53 um, ``fb_data[45]``, an
+unread input). Its abstracts and layouts give its places. Its power is given
+below. Its mean clock insertion delays, from the top's clock pin, are
 265.1 ps at SS and 156.5 ps at FF at the top's registers, and 120.8 to
 121.3 ps at SS and 71.2 to 71.5 ps at FF inside each bank from the bank's
 clock pin (``make own-checks`` on the grade's layouts). Its other layout
@@ -1450,33 +1456,70 @@ own set (Port budgets, Bank ports of the derivative of 2,048 flows). None of
 these views may be used with the layouts of release 1.1, nor theirs with the
 derivative.
 
-Release 1.4
------------
+Release 1.4.1
+-------------
 
-Release 1.4 is release 1.1 laid out again with spare cells, with ECO 2 made
-on its top in the metal layers (specification, Spare cells and ECO 2). Pins,
-outlines, the bank's pin places, the port budgets, the clocks, the bump
-positions of Power grid and the timing constraints are those of release 1.1,
-so the chip sees it as release 1.1. Only the layouts, the netlists and the
-bank's timing views differ, and none of them may be mixed with those of
-release 1.1.
+Release 1.4.1 is release 1.1 laid out again with spare cells, with ECO 2 made
+on its top in the metal layers (specification, Spare cells and ECO 2). It
+replaces release 1.4. Ports, outlines, every signal pin of both levels (name,
+layer, shape and place), the port budgets, the clocks, the bump positions of
+Power grid and the timing constraints are those of release 1.1, so the chip
+sees it as release 1.1. Sign-off proves the pins: the ``frozen`` check of
+``rce_bank_spare`` and ``rce_top_spare`` against release 1.1's final layouts
+(the ECO 1 bank and release 1.1's top) keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``, and that of ``rce_top_metal`` keeps them
+against the spare base's top. Only the layouts, the netlists and the bank's
+timing views differ, and none of them may be mixed with those of release
+1.1.
 
 Software sees one change. A write of 0 to ``line_rate`` stores 1 and reads
 back 1, where release 1.1 stores 0 and stops every grant.
+
+Pins of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (commit 1d18c36) was said to keep release 1.1's pins, and did
+not: its pin placer placed them anew from the spare base's netlists. Ports,
+layers, edges and outlines were release 1.1's, but sign-off's ``frozen``
+check against release 1.1's final layouts (``make pins-compare``, run record
+Pins against release 1.1) found these pins elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - pins moved
+     - pins out of release 1.1's order
+     - largest move
+   * - release 1.4 bank
+     - 144 of 163
+     - 120
+     - 10.08 um (``ev_data[56]``)
+   * - release 1.4 top, spare base and ECO 2
+     - 459 of 497
+     - 405
+     - 90.53 um (``fb_data[45]``, an unread input)
+   * - release 1.4.1 bank, top and ECO 2 top
+     - 0
+     - 0
+     -
+
+A chip built on release 1.1's pin places needs release 1.4.1. Release 1.4
+stays buildable from its commit, with its own abstracts.
 
 Spare cells
 ~~~~~~~~~~~
 
 Each level holds groups of spare cells for later changes in the metal layers
-(Floorplan, Spare cells): 24 groups of 15 in each bank and 67 in the top,
+(Floorplan, Spare cells): 24 groups of 15 in each bank and 69 in the top,
 two of them with a decode mix beside the configuration registers. A spare is
 named ``spare_<group>_<kind>_<index>``, and every input of a group is tied to
 its tie-low cell's net ``spare_<group>_low``. ECO 2 used eight spares of the
-top's groups ``corner6`` and ``corner7`` (run record ECO 2 in metal layers),
-so these two groups have fewer left. A change at the chip level can take the
-top's spares as ECO 2 did, with ``eco/metal.tcl`` as its pattern, and a
-change inside a bank needs a new bank layout of its own, since the four
-instances share one.
+top's groups ``corner6`` and ``corner7`` (run record ECO 2 again), so these
+two groups have fewer left. A change at the chip level can take the top's
+spares as ECO 2 did, with ``eco/metal.tcl`` as its pattern, and a change
+inside a bank needs a new bank layout of its own, since the four instances
+share one.
 
 .. list-table::
    :header-rows: 1
@@ -1490,15 +1533,15 @@ instances share one.
      - 24
      - 360
      - 24
-     - every cell within 10.5 um
+     - every cell within 10.3 um
    * - ``rce_top``
-     - 67
-     - 1,023
-     - 67
-     - every cell within 14.0 um
+     - 69
+     - 1,053
+     - 69
+     - every cell within 13.9 um
 
-Power of release 1.4
-~~~~~~~~~~~~~~~~~~~~
+Power of release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 The spares add leakage only, 0.1 uW in a bank and 0.3 uW in the top at the
 power corner. The static drops of the spare base are those of release 1.1
@@ -1509,14 +1552,14 @@ within 0.02%.
 
    * - instance
      - release 1.1 (mW)
-     - release 1.4 (mW)
+     - release 1.4.1 (mW)
    * - each bank (``rce_bank``)
      - 38.6
-     - 38.7
+     - 38.6
    * - whole engine (``rce_top``)
      - 181.6
-     - 182.3
+     - 182.1
 
-The figures are those of runs spare-base-1 and eco2-metal-1. Release 1.4's
-hand-off folder is ``build/handoff/release-1.4``, with the views listed under
-Hand-off views, made from the spare base's bank and the ECO 2 top.
+The figures are those of runs spare-base-2 and eco2-metal-2. Release 1.4.1's
+hand-off folder is ``build/handoff/release-1.4.1``, with the views listed
+under Hand-off views, made from the spare base's bank and the ECO 2 top.

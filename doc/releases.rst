@@ -36,12 +36,117 @@ checks.
        layers on its top
      - release-5
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 replaces release 1.4. It is release 1.1 laid out again with
+spare cells at both levels (the spare base), with ECO 2 made on the spare
+base's top in the metal layers alone, as release 1.4 was, and with every
+signal pin of both levels taken from release 1.1's final layouts in place of
+the pin placer (specification, Spare cells and ECO 2). Sign-off's ``frozen``
+check of ``rce_bank_spare`` and ``rce_top_spare`` against release 1.1's
+final layouts keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+``rce_top_metal`` keeps them against the spare base's top.
+
+The figures come from the signed-off spare base (run record Spare base on
+release 1.1's pins) and ECO 2 (run record ECO 2 again), layouts of the working
+tree at commit e80398d recorded by ``--record`` in ``runs/signoff.csv``, and
+from their flat timing and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - release 1.4.1
+     - run
+   * - core clock
+     - 1.19 GHz
+     - 0.840 ns
+     -
+   * - pins, pin order, ports and outline
+     - release 1.1's, at both levels
+     - sign-off's ``frozen`` check passes at both levels and on ECO 2
+     - spare-base-2, eco2-metal-2
+   * - event and query rates, answer latency, rate loop
+     - 1.0, 1.0, at most 9 and 18 cycles
+     - 1.0000, 1.0000, 7 and 16
+     - spare-base-2, eco2-metal-2
+   * - bank setup and hold slack, extracted
+     - at least 0
+     - +26.7 ps at SS, +5.5 ps at FF
+     - spare-base-2
+   * - top setup and hold slack, extracted
+     - at least 0
+     - spare base +23.8 and +7.6 ps, with ECO 2 +25.6 and +7.6 ps
+     - spare-base-2, eco2-metal-2
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +16.4 ps at SS, hold +5.9 ps at FF, with ECO 2 alike
+     - spare-base-2, eco2-metal-2
+   * - bank port budgets
+     - the release's set, held at all four instances
+     - none outside it, least hold slack at a port 23.5 ps
+     - spare-base-2, eco2-metal-2
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.42%, top 2.21% (2.63% added)
+     - spare-base-2
+   * - power at the workload
+     - bank at most 39.0 mW, engine at most 184 mW
+     - bank 38.61 mW, engine 182.11 mW, spares 0.1 and 0.3 uW
+     - spare-base-2, eco2-metal-2
+   * - bank clock means against the top's
+     - within 15 ps
+     - -7.9 to +1.6 ps at SS, +1.7 to +8.5 ps at FF
+     - spare-base-2
+   * - port registers against their level's mean
+     - within 42 ps
+     - bank 3.3 ps, top 9.0 ps
+     - spare-base-2
+   * - SLVT share
+     - at most 35%
+     - bank 10.2%, top 12.5%
+     - spare-base-2
+   * - outlines
+     - those of release 1.1
+     - bank 57.888 x 113.940 um, top 335.664 x 139.860 um, channels 10.776
+       to 10.800 um
+     - spare-base-2
+   * - cells, logic and spares
+     - bank at most 28,000, top at most 30,000
+     - bank 13,611 and 360, top's own 16,683 and 1,053
+     - spare-base-2
+   * - spare reach
+     - bank 11 um, top 14.5 um
+     - 10.25 and 13.81 um
+     - spare-base-2
+   * - ECO 2 in metal layers
+     - no cell added, removed, moved or resized
+     - 0, 0, 0 and 0, 8 spares used, 31 nets rerouted by the stage (34
+       with changed wires by sign-off's count)
+     - eco2-metal-2
+
+The spare base keeps the top's mutant survivors 7, 91, 92 and 102 of release
+1.1 (runs mutants-2, mutants-3), and its bank's draw leaves four scrubber
+mutants (1, 9, 13 and 99), which only the reduced-width scrubber test sees
+(Open items). ECO 2's bench, coverage and mutants are those of run record
+ECO 2 function checks, with the same sources.
+
+.. image:: images/rce_top_spare_final.png
+   :width: 100%
+
+The spare base's top, drawn by ``make spare-images`` with wires and fill
+hidden: the spare groups in the highlight colour over the cell outlines.
+
 Release 1.4
 -----------
 
-Release 1.4 is commit 1d18c36. It is release 1.1 laid out again with spare
-cells at both levels (the spare base), with ECO 2 made on the spare base's
-top in the metal layers alone (specification, Spare cells and ECO 2). From a
+Release 1.4 is commit 1d18c36, replaced by release 1.4.1. It is release 1.1
+laid out again with spare cells at both levels (the spare base), with ECO 2
+made on the spare base's top in the metal layers alone (specification, Spare
+cells and ECO 2). Its pin placer placed the pins of both levels anew, so
+they are not release 1.1's (Integration notes, Pins of release 1.4). From a
 clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
 releases 1.0 to 1.3 with final layouts equal to those of run release-4,
 built the spare base and ECO 2 with final layouts equal to those of runs
@@ -132,11 +237,8 @@ The spare base keeps the top's mutant survivors 7, 91, 92 and 102 of release
 1.1 (runs mutants-2 and mutants-3), and ECO 2's bench, coverage and mutants
 are those of run record ECO 2 function checks.
 
-.. image:: images/rce_top_spare_final.png
-   :width: 100%
-
-The spare base's top, drawn by ``make spare-images`` with wires and fill
-hidden: the spare groups in the highlight colour over the cell outlines.
+The pictures of the spare base in these documents are release 1.4.1's;
+``make spare-images`` at commit 1d18c36 draws release 1.4's.
 
 Release 1.3
 -----------
@@ -755,3 +857,24 @@ These items are open in release 1.4.
   on the spare base's bank and the ECO 2 top (run drc-seeds-2), and the
   windows that no draw took were not run.
 
+* Its pins are not release 1.1's (Integration notes, Pins of release 1.4).
+  Release 1.4.1 replaces it.
+
+These items are open in release 1.4.1.
+
+* The spare base's top keeps release 1.1's survivors (mutants 7, 91, 92 and
+  102), and ECO 2's draw the same four, as in the items above. The bank's
+  draw leaves four scrubber mutants, which only the reduced-width scrubber
+  test sees.
+* The top's spares take 5.4% of its cell area (1,053 cells in 69 groups)
+  against a first estimate of about 3%, for the reason given for release
+  1.4. Two of its three reach groups were legalized about 11 and 12.4 um
+  from their points (Floorplan, Spare cells).
+* ECO 2's final netlist is proved equal to the synthesis of the patched RTL
+  (sign-off's ``equiv``), and to the patched RTL itself at every compare
+  point but 173 of the hop lanes, which sign-off's comparison leaves to
+  random cycles, 168 in the spare base (run record ECO 2 again).
+* The grade keeps its own pin places, which differ from release 1.1's at
+  both levels (Integration notes, Speed grade 1,250 MHz).
+* The DRC deck checks a draw of windows at each level, and the windows
+  outside the draws were not run.

@@ -1155,12 +1155,22 @@ Spare cells and ECO 2
 
 Release 1.4 is release 1.1 laid out again with spare cells at both levels
 (the spare base), with ECO 2 made on the spare base's top in the metal layers
-alone. The spare base is built from the sources of release 1.1 with the
-release's constraints, outlines, macro and pin places, strips, regions, power
-grid, bump sources and single-rebudget port budgets, and every target of
-release 1.1 holds on it, the power goals of ECO 1 (bank at most 39.0 mW,
-engine at most 184 mW) among them. The configurations are
-``rce_bank_spare``, ``rce_top_spare`` and ``rce_top_metal``.
+alone. Release 1.4.1 replaces it: the same, with every signal pin of both
+levels where release 1.1's final layouts have it. The spare base is built
+from the sources of release 1.1 with the release's constraints, outlines,
+macro places, strips, regions, power grid, bump sources and single-rebudget
+port budgets, and every target of release 1.1 holds on it, the power goals of
+ECO 1 (bank at most 39.0 mW, engine at most 184 mW) among them. The
+configurations are ``rce_bank_spare``, ``rce_top_spare`` and
+``rce_top_metal``.
+
+Each level's pins (name, layer, shape and place) are release 1.1's: the
+floorplan takes them from a table of release 1.1's final layout of that level
+in place of the pin placer, and sign-off's ``frozen`` check of
+``rce_bank_spare`` and ``rce_top_spare`` against release 1.1's final layouts
+keeps ``ports``, ``pins``, ``pin_order`` and ``outline``. In release 1.4 the
+pin placer had placed them anew, and most of them moved (Integration notes,
+Pins of release 1.4).
 
 Spare cells stand in groups of about fifteen, on a grid of about 15 um in
 the bank and 20 um in the top, with decode groups beside the configuration
@@ -1178,8 +1188,11 @@ the spare base (``eco/metal.tcl``) finds ``line_rate[0]``, the cell that
 loads it and the input that carries ``data[0]``, builds the zero detect from
 the nearest spares of each kind, moves that input to the new value and
 routes only the nets it touched. No cell is added, removed, moved or
-resized, and the final netlist is proved equal to the patched RTL. The banks
-see no change at their pins, so the bank of release 1.4 is the spare base's.
+resized. The final netlist is proved equal to the synthesis of the patched
+RTL, and equal to the patched RTL at every compare point but some of the hop
+lanes', which sign-off's comparison leaves to random cycles, in the spare
+base alike. The banks see no change at their pins, so the bank of release
+1.4.1 is the spare base's.
 
 Floorplan
 ---------

@@ -77,3 +77,7 @@ spare-base-1,rce_top,sign-off PASS,25.6,0.0,5.4,0,0,2612.5,67 spare groups (1023
 eco2-metal-1,rce_top,sign-off PASS,23.8,0.0,5.4,0,0,2612.5,ECO 2 in metal layers on the spare base's top; 8 spares from corner6 and corner7 within 8.6 um; 31 nets rerouted; no cell added removed moved or resized; line_rate[0] setup 195.1 to 194.2 ps; flat 21.5 / 5.8 ps
 drc-seeds-2,both,DRC on two more draws of windows of release 1.4,,,,,0,,layouts of spare-base-1 and eco2-metal-1 (release-5 hashes); --seed 2 and --seed 3 passed at rce_bank_spare (36 of 72 windows each) and rce_top_metal (96 of 476 each)
 release-5,all,make signoff --release from a clean checkout,23.8,0.0,5.4,0,0,,commit 1d18c36; release 1.4 = spare base with ECO 2; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 to 1.3 equal release-4; spare base and ECO 2 equal spare-base-1 and eco2-metal-1; 91 steps passed 0 failed; 95 minutes
+pins-compare-1,both,sign-off's frozen check of pins against release 1.1,,,,,,,release 1.4 bank 144 of 163 pins moved (up to 10.08 um) and top 459 of 497 (up to 90.53 um); grade 147 of 163 and 467 of 497; release 1.4.1 0 at both levels and on ECO 2
+spare-base-2,rce_bank,sign-off PASS,26.7,0.0,5.5,0,0,2149.3,spare base on release 1.1's pins (frozen ports pins pin_order outline); 24 spare groups (360 cells); 38.61 mW of 39.0; drop 0.42%; worst reach 10.25 um of 11
+spare-base-2,rce_top,sign-off PASS,23.8,0.0,7.6,0,0,2565.4,spare base on release 1.1's pins (frozen ports pins pin_order outline); 69 spare groups (1053 cells); 182.11 mW of 184; drop 2.21%; worst reach 13.81 um of 14.5; flat 16.4 / 5.9 ps; none outside the release's budgets
+eco2-metal-2,rce_top,sign-off PASS,25.6,0.0,7.6,0,0,2565.4,ECO 2 in metal layers on the spare top of release 1.4.1; 8 spares from corner6 and corner7 within 8.3 um; 31 nets rerouted by the stage; no cell added removed moved or resized; flat 16.4 / 5.9 ps

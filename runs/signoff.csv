@@ -52,18 +52,18 @@ rce_bank_f2048,synth_cells,13537
 rce_bank_f2048,timed_endpoints,13698
 rce_bank_f2048,wire_length_um,82703.5
 rce_bank_spare,bench_rate_loop_cycles,16
-rce_bank_spare,cell_area_um2,2188.21
+rce_bank_spare,cell_area_um2,2149.25
 rce_bank_spare,core_area_um2,6229.28
 rce_bank_spare,die_area_um2,6595.76
 rce_bank_spare,excepted_endpoints,0
 rce_bank_spare,exceptions,2
-rce_bank_spare,hold_slack_ns,0.006417
+rce_bank_spare,hold_slack_ns,0.00547
 rce_bank_spare,period_ns,0.84
-rce_bank_spare,power_mw,38.6763
-rce_bank_spare,setup_slack_ns,0.027025
+rce_bank_spare,power_mw,38.6125
+rce_bank_spare,setup_slack_ns,0.026695
 rce_bank_spare,synth_cells,12136
 rce_bank_spare,timed_endpoints,12898
-rce_bank_spare,wire_length_um,65946.1
+rce_bank_spare,wire_length_um,66169.6
 rce_top,bench_event_rate,1
 rce_top,bench_pacing_latency_cycles,7
 rce_top,bench_query_rate,1
@@ -131,32 +131,32 @@ rce_top_f2048,wire_length_um,186707
 rce_top_metal,bench_event_rate,1
 rce_top_metal,bench_pacing_latency_cycles,7
 rce_top_metal,bench_query_rate,1
-rce_top_metal,cell_area_um2,2612.55
+rce_top_metal,cell_area_um2,2565.39
 rce_top_metal,core_area_um2,46946
 rce_top_metal,die_area_um2,46946
 rce_top_metal,excepted_endpoints,336
 rce_top_metal,exceptions,16
-rce_top_metal,hold_slack_ns,0.005428
+rce_top_metal,hold_slack_ns,0.007579
 rce_top_metal,max_delays_ns,15.84
 rce_top_metal,period_ns,0.84
-rce_top_metal,power_mw,182.289
-rce_top_metal,setup_slack_ns,0.023809
+rce_top_metal,power_mw,182.115
+rce_top_metal,setup_slack_ns,0.025634
 rce_top_metal,synth_cells,11523
 rce_top_metal,timed_endpoints,14686
-rce_top_metal,wire_length_um,174534
+rce_top_metal,wire_length_um,176340
 rce_top_spare,bench_event_rate,1
 rce_top_spare,bench_pacing_latency_cycles,7
 rce_top_spare,bench_query_rate,1
-rce_top_spare,cell_area_um2,2612.55
+rce_top_spare,cell_area_um2,2565.39
 rce_top_spare,core_area_um2,46946
 rce_top_spare,die_area_um2,46946
 rce_top_spare,excepted_endpoints,336
 rce_top_spare,exceptions,16
-rce_top_spare,hold_slack_ns,0.005428
+rce_top_spare,hold_slack_ns,0.007579
 rce_top_spare,max_delays_ns,15.84
 rce_top_spare,period_ns,0.84
-rce_top_spare,power_mw,182.289
-rce_top_spare,setup_slack_ns,0.025579
-rce_top_spare,synth_cells,11699
+rce_top_spare,power_mw,182.115
+rce_top_spare,setup_slack_ns,0.023846
+rce_top_spare,synth_cells,11506
 rce_top_spare,timed_endpoints,14686
-rce_top_spare,wire_length_um,174270
+rce_top_spare,wire_length_um,176135

@@ -8,9 +8,10 @@ parameters and queues it to the bank that owns the flow. The engine is built
 in ASAP7 from one RTL as several products. Release 1.1 holds 1,024 flows (256
 a bank) with 29 register-file and SRAM macros at 1.19 GHz. Release 1.2 adds a
 speed grade at 1.25 GHz, and release 1.3 a derivative of 2,048 flows (512 a
-bank, 45 macros) at 1.19 GHz. Release 1.4 is release 1.1 laid out again with
-spare cells at both levels, and ECO 2, a change of the `line_rate` register,
-made on its top in the metal layers alone.
+bank, 45 macros) at 1.19 GHz. Release 1.4.1 is release 1.1 laid out again
+on release 1.1's pins with spare cells at both levels, and ECO 2, a change of
+the `line_rate` register, made on its top in the metal layers alone. It
+replaces release 1.4, whose pins had moved.
 
 <img src="doc/images/rce_top_final.png" width="480" alt="routed top level">
 
@@ -27,36 +28,40 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts, which run release-5 rebuilt
-from a clean checkout of commit 1d18c36 and signed off again. Each cell names
-the run that measured its figure. Bank and top figures are given in that
-order. Figures of paths through the memories and of the memories' power are
-estimates, because the memories are modelled by typical-only views and stated
-figures. Releases gives every target of each product and its run in the
-section of the release.
+The figures are those of the signed-off layouts. Releases 1.1 to 1.3 are
+those that run release-5 rebuilt from a clean checkout of commit 1d18c36 and
+signed off again; release 1.4.1's come from runs spare-base-2 and
+eco2-metal-2 on commit e80398d. Each cell names the run that measured its
+figure. Bank and top figures are given in that order. Figures of paths
+through the memories and of the memories' power are estimates, because the
+memories are modelled by typical-only views and stated figures. Releases
+gives every target of each product and its run in the section of the
+release.
 
-| target | required | 1.1 | 1.2, 1,250 MHz grade | 1.3, 2,048 flows | 1.4, spare base with ECO 2 |
+| target | required | 1.1 | 1.2, 1,250 MHz grade | 1.3, 2,048 flows | 1.4.1, spare base with ECO 2 |
 | --- | --- | --- | --- | --- | --- |
-| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-top-5) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-1) |
-| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-top-5) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-1) |
-| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-top-5) | 7 (f2048-top-5) | 7 (eco2-metal-1) |
-| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-bank-2) | 16 (f2048-bank-4) | 16 (spare-base-1) |
-| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +28.0, +12.5 ps (grade-bank-2, grade-top-5) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +27.0, +23.8 ps (spare-base-1, eco2-metal-1) |
-| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.4, +7.7 ps (grade-bank-2, grade-top-5) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +6.4, +5.4 ps (spare-base-1, eco2-metal-1) |
-| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +3.4, +6.9 ps (grade-flat-2) | +5.9, +8.1 ps (f2048-flat-2) | +21.5, +5.8 ps (eco2-metal-1) |
-| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, no rebudget (grade-flat-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-1) |
-| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.75% (grade-bank-2, grade-top-5) | 2.29% (f2048-bank-4, f2048-top-5) | 2.65% (spare-base-1) |
-| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 15,026, 18,382 (grade-bank-2, grade-top-5) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 14,394 and 18,514, with 360 and 1,023 spares (spare-base-1) |
-| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.8 um (grade-top-5) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-1) |
-| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 191.0 mW (grade-top-5) | 225.6 mW (f2048-top-5) | 182.3 mW (eco2-metal-1) |
+| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-top-5) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-2) |
+| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-top-5) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-2) |
+| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-top-5) | 7 (f2048-top-5) | 7 (eco2-metal-2) |
+| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-bank-2) | 16 (f2048-bank-4) | 16 (spare-base-2) |
+| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +28.0, +12.5 ps (grade-bank-2, grade-top-5) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +26.7, +25.6 ps (spare-base-2, eco2-metal-2) |
+| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.4, +7.7 ps (grade-bank-2, grade-top-5) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +5.5, +7.6 ps (spare-base-2, eco2-metal-2) |
+| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +3.4, +6.9 ps (grade-flat-2) | +5.9, +8.1 ps (f2048-flat-2) | +16.4, +5.9 ps (eco2-metal-2) |
+| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, no rebudget (grade-flat-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-2) |
+| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.75% (grade-bank-2, grade-top-5) | 2.29% (f2048-bank-4, f2048-top-5) | 2.63% (spare-base-2) |
+| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 15,026, 18,382 (grade-bank-2, grade-top-5) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 13,971 and 17,736, with 360 and 1,053 spares (spare-base-2) |
+| pins against release 1.1's | the same in release 1.4.1, by sign-off's frozen check | release 1.1 | own places (pins-compare-1) | own interface | the same (spare-base-2, eco2-metal-2) |
+| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.8 um (grade-top-5) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-2) |
+| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 191.0 mW (grade-top-5) | 225.6 mW (f2048-top-5) | 182.1 mW (eco2-metal-2) |
 
 ## Status
 
-Release 1.4 (commit 1d18c36) is signed off. In run release-5, every level
-of every product was rebuilt from a clean checkout by `make signoff
-SIGNOFF_ARGS=--release`, releases 1.0 to 1.3 came out with the layouts of
-run release-4, all eleven configurations passed sign-off under the release
-bars, and all 91 of the project's own steps passed with nothing pending.
+Release 1.4.1's spare base and ECO 2 pass sign-off from the working tree of
+commit e80398d (runs spare-base-2, eco2-metal-2), with release 1.1's ports,
+pins, pin order and outline at both levels by sign-off's frozen check; its
+release run from a clean checkout is not yet recorded. Release 1.4 (commit
+1d18c36, run release-5) is replaced, because its pins were not release
+1.1's (pins-compare-1).
 
 No check fails, and the items left open are listed in Releases, Open items.
 A few scrubber mutants, and one of the derivative's clock gate enables,
