@@ -35,11 +35,16 @@ checks.
      - release 1.1 laid out again with spare cells, and ECO 2 in metal
        layers on its top
      - release-5
+   * - 1.4.1
+     - df99cc7
+     - release 1.4 on release 1.1's pins at both levels, replacing it
+     - release-6
 
 Release 1.4.1
 -------------
 
-Release 1.4.1 replaces release 1.4. It is release 1.1 laid out again with
+Release 1.4.1 is commit df99cc7, and replaces release 1.4. It is release 1.1
+laid out again with
 spare cells at both levels (the spare base), with ECO 2 made on the spare
 base's top in the metal layers alone, as release 1.4 was, and with every
 signal pin of both levels taken from release 1.1's final layouts in place of
@@ -47,6 +52,17 @@ the pin placer (specification, Spare cells and ECO 2). Sign-off's ``frozen``
 check of ``rce_bank_spare`` and ``rce_top_spare`` against release 1.1's
 final layouts keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, and
 ``rce_top_metal`` keeps them against the spare base's top.
+
+From a clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
+releases 1.0 to 1.3 with final layouts equal to those of run release-5,
+wrote release 1.1's pin tables again from its layouts and found them equal
+to the committed ones, built the spare base and ECO 2 with final layouts
+equal to those of runs spare-base-2 and eco2-metal-2, and gave ``SIGNOFF
+PASS`` with the release bars on all eleven configurations. Every own check
+passed (94 steps, 0 failed) and the hand-off views of the four products were
+written, with nothing pending (run release-6, 111 minutes, record Release
+1.4.1). ``runs/release-6.layouts.sha256`` holds the hashes of all eleven
+final DEFs.
 
 The figures come from the signed-off spare base (run record Spare base on
 release 1.1's pins) and ECO 2 (run record ECO 2 again), layouts of the working
@@ -146,7 +162,8 @@ Release 1.4 is commit 1d18c36, replaced by release 1.4.1. It is release 1.1
 laid out again with spare cells at both levels (the spare base), with ECO 2
 made on the spare base's top in the metal layers alone (specification, Spare
 cells and ECO 2). Its pin placer placed the pins of both levels anew, so
-they are not release 1.1's (Integration notes, Pins of release 1.4). From a
+they are not release 1.1's (Integration notes, Pins of release 1.4). It stays
+buildable from its commit. From a
 clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
 releases 1.0 to 1.3 with final layouts equal to those of run release-4,
 built the spare base and ECO 2 with final layouts equal to those of runs
@@ -876,5 +893,6 @@ These items are open in release 1.4.1.
   random cycles, 168 in the spare base (run record ECO 2 again).
 * The grade keeps its own pin places, which differ from release 1.1's at
   both levels (Integration notes, Speed grade 1,250 MHz).
-* The DRC deck checks a draw of windows at each level, and the windows
-  outside the draws were not run.
+* The DRC deck checks a draw of windows at each level. Two more draws passed
+  on the spare base's bank and the ECO 2 top (run drc-seeds-3), and the
+  windows that no draw took were not run.

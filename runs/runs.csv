@@ -81,3 +81,5 @@ pins-compare-1,both,sign-off's frozen check of pins against release 1.1,,,,,,,re
 spare-base-2,rce_bank,sign-off PASS,26.7,0.0,5.5,0,0,2149.3,spare base on release 1.1's pins (frozen ports pins pin_order outline); 24 spare groups (360 cells); 38.61 mW of 39.0; drop 0.42%; worst reach 10.25 um of 11
 spare-base-2,rce_top,sign-off PASS,23.8,0.0,7.6,0,0,2565.4,spare base on release 1.1's pins (frozen ports pins pin_order outline); 69 spare groups (1053 cells); 182.11 mW of 184; drop 2.21%; worst reach 13.81 um of 14.5; flat 16.4 / 5.9 ps; none outside the release's budgets
 eco2-metal-2,rce_top,sign-off PASS,25.6,0.0,7.6,0,0,2565.4,ECO 2 in metal layers on the spare top of release 1.4.1; 8 spares from corner6 and corner7 within 8.3 um; 31 nets rerouted by the stage; no cell added removed moved or resized; flat 16.4 / 5.9 ps
+drc-seeds-3,both,DRC on two more draws of windows of release 1.4.1,,,,,0,,layouts of spare-base-2 and eco2-metal-2; --seed 2 and --seed 3 passed at rce_bank_spare (36 of 72 windows each) and rce_top_metal (96 of 476 each)
+release-6,all,make signoff --release from a clean checkout,25.6,0.0,7.6,0,0,,commit df99cc7; release 1.4.1 = spare base on release 1.1's pins with ECO 2; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 to 1.3 equal release-5; spare base and ECO 2 equal spare-base-2 and eco2-metal-2; 94 steps passed 0 failed; 111 minutes

@@ -28,15 +28,14 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts. Releases 1.1 to 1.3 are
-those that run release-5 rebuilt from a clean checkout of commit 1d18c36 and
-signed off again; release 1.4.1's come from runs spare-base-2 and
-eco2-metal-2 on commit e80398d. Each cell names the run that measured its
-figure. Bank and top figures are given in that order. Figures of paths
-through the memories and of the memories' power are estimates, because the
-memories are modelled by typical-only views and stated figures. Releases
-gives every target of each product and its run in the section of the
-release.
+The figures are those of the signed-off layouts, which run release-6 rebuilt
+from a clean checkout of commit df99cc7 and signed off again; release 1.4.1's
+equal those of runs spare-base-2 and eco2-metal-2. Each cell names the run
+that measured its figure. Bank and top figures are given in that order.
+Figures of paths through the memories and of the memories' power are
+estimates, because the memories are modelled by typical-only views and stated
+figures. Releases gives every target of each product and its run in the
+section of the release.
 
 | target | required | 1.1 | 1.2, 1,250 MHz grade | 1.3, 2,048 flows | 1.4.1, spare base with ECO 2 |
 | --- | --- | --- | --- | --- | --- |
@@ -56,20 +55,22 @@ release.
 
 ## Status
 
-Release 1.4.1's spare base and ECO 2 pass sign-off from the working tree of
-commit e80398d (runs spare-base-2, eco2-metal-2), with release 1.1's ports,
-pins, pin order and outline at both levels by sign-off's frozen check; its
-release run from a clean checkout is not yet recorded. Release 1.4 (commit
-1d18c36, run release-5) is replaced, because its pins were not release
-1.1's (pins-compare-1).
+Release 1.4.1 (commit df99cc7) is signed off and replaces release 1.4, whose
+pins were not release 1.1's (pins-compare-1). In run release-6, every level
+of every product was rebuilt from a clean checkout by `make signoff
+SIGNOFF_ARGS=--release`, releases 1.0 to 1.3 came out with the layouts of
+run release-5, all eleven configurations passed sign-off under the release
+bars, sign-off's frozen check held release 1.1's ports, pins, pin order and
+outline at both levels of release 1.4.1, and all 94 of the project's own
+steps passed with nothing pending.
 
-No check fails, and the items left open are listed in Releases, Open items.
-A few scrubber mutants, and one of the derivative's clock gate enables,
-survive the full-width benches and are caught only by reduced-width or
-module tests, which sign-off cannot run. The derivative's top mutant 103
-leaves every bench output unchanged and is proved so only at the release's
-widths. DRC is run on a draw of windows. Sign-off compares part of
-the pacing product and of the hop lanes with their netlists by random
+No check fails, and the items left open are listed in Releases, Open items. A
+few scrubber mutants, and one of the derivative's clock gate enables, survive
+the full-width benches and are caught only by reduced-width or module tests,
+which sign-off cannot run. The derivative's top mutant 103 leaves every bench
+output unchanged and is proved so only at the release's widths. DRC is run on
+a draw of windows. The grade keeps pin places of its own. Sign-off compares
+part of the pacing product and of the hop lanes with their netlists by random
 simulation only, though the equivalence proofs pass. Flat setup at SS is thin
 on the grade's query inputs (3.4 ps) and the derivative's hop lane (5.9 ps).
 No run reaches the scrubber's wrapped count at full width.
@@ -85,7 +86,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (42 steps, 0 failed, in 13 minutes on a clean clone of commit 1d18c36) |
+| `make ci` | the landing checks (43 steps, 0 failed, in 13 minutes on a clean clone of commit df99cc7) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
