@@ -420,7 +420,7 @@ signoff:
 # hand-off views, one folder a product
 .DEFAULT_GOAL := handoff
 HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
-GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/grade-1250
+GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.2.1
 F2048_HANDOFF_DIR ?= $(BUILD)/handoff/f2048
 SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4.1
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)

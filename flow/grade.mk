@@ -16,10 +16,16 @@ grade-views:
 grade-top: eco-source
 	$(grade_make) gds LEVEL=rce_top
 
-# power and drop by rail from the grade's sign-off runs
+# power and drop by rail from the grade's sign-off runs, and power by instance group beside an earlier
+# product's sign-off, release 1.1's unless GRADE_POWER_BESIDE names another folder of sign-off runs
+GRADE_POWER_BESIDE ?= release-1.1 $(BUILD)/signoff/rce_bank_eco $(BUILD)/signoff/rce_top_eco
 grade-power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
 	  rce_bank=$(BUILD)/signoff/rce_bank_1250/report.json rce_top=$(BUILD)/signoff/rce_top_1250/report.json
+	python3 scripts/power_share.py $(word 1,$(GRADE_POWER_BESIDE))=$(word 2,$(GRADE_POWER_BESIDE))/power/instances.tsv \
+	  grade=$(BUILD)/signoff/rce_bank_1250/power/instances.tsv
+	python3 scripts/power_share.py $(word 1,$(GRADE_POWER_BESIDE))=$(word 3,$(GRADE_POWER_BESIDE))/power/instances.tsv \
+	  grade=$(BUILD)/signoff/rce_top_1250/power/instances.tsv
 
 # setup and hold of the top's interfaces at each corner of the final layout
 INTERFACE_DIR ?= $(BUILD)/interfaces
@@ -36,3 +42,15 @@ interface-timing:
 	    || { tail -5 $(INTERFACE_DIR)/$(LEVEL).$$corner.log; exit 1; }; \
 	  sed "s/^/$$corner /" $(INTERFACE_DIR)/$(LEVEL).$$corner.txt; \
 	done
+
+# worst setup and hold of each interface of a placed level at SS, ideal clocks
+PORT_STAGE ?= place
+.PHONY: port-timing
+port-timing:
+	$(call require,$(LEVEL_DIR)/$(PORT_STAGE).odb,port timing)
+	mkdir -p $(INTERFACE_DIR)
+	PORT_TIMING_DB=$(LEVEL_DIR)/$(PORT_STAGE).odb PORT_TIMING_OUT=$(INTERFACE_DIR)/$(LEVEL).$(PORT_STAGE).txt \
+	  $(call check_layout,$(INTERFACE_DIR)/$(LEVEL).$(PORT_STAGE).log,scripts/port_timing.tcl) > /dev/null \
+	  || { tail -5 $(INTERFACE_DIR)/$(LEVEL).$(PORT_STAGE).log; exit 1; }
+	@echo "$(LEVEL) $(PORT_STAGE): interface, worst setup and hold (ps), start and end of the worst setup"
+	@cat $(INTERFACE_DIR)/$(LEVEL).$(PORT_STAGE).txt

@@ -11,3 +11,11 @@ export HOLD_SETUP_MARGIN := 10
 
 # routed repair of the top before fill
 ROUTED_ECO_TCL_rce_top := flow/top/eco.tcl
+
+# every pin of each level where release 1.1's final layout has it, so the grade drops into its floorplan
+PIN_TABLE_rce_bank := flow/pins/rce_bank.txt
+PIN_TABLE_rce_top := flow/pins/rce_top.txt
+export PIN_TABLE = $(PIN_TABLE_$(LEVEL))
+
+# the event links' bank-side registers in the twelve rows under their bank
+export EVENT_BAND := 3.24

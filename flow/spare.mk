@@ -68,7 +68,7 @@ pin-tables-check-fails:
 	! $(MAKE) --no-print-directory pin-tables-check PIN_TABLE_CHECKED=$(BUILD)/pins/bad/rce_bank.txt
 
 # sign-off's frozen check of each product's pins against release 1.1's final layouts, with the largest move;
-# the grade keeps its own pin places, so its differences are reported, not failed
+# every product must keep them, and PINS_REPORT_ONLY=1 reports an older layout's moves without failing
 .PHONY: pins-compare
 PINS_SPARE ?= $(SPARE_BUILD)
 PINS_METAL ?= $(BUILD)/eco2
@@ -90,6 +90,7 @@ signoff run signoff/pins/$(word 2,$(1)).toml -D layout=$(word 3,$(1))/final.def 
 $(call pin_table,$(word 3,$(1))/final.odb,$(PINS_OUT)/$(word 1,$(1)).txt,$(word 1,$(1)))
 python3 scripts/pin_moves.py $(word 1,$(1)) $(PINS_OUT)/$(word 1,$(1))/report.json flow/pins/$(word 2,$(1)).txt \
   $(PINS_OUT)/$(word 1,$(1)).txt
+$(if $(PINS_REPORT_ONLY),,grep -q '^PASS  frozen' $(PINS_OUT)/$(word 1,$(1)).log || { echo "$(word 1,$(1)): pins moved"; exit 1; })
 endef
 define newline
 

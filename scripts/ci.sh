@@ -45,6 +45,7 @@ for level in rce_bank rce_top; do
   step "$level grade function" signoff run signoff/${level}_1250.toml --only lock,design,bench --out build/signoff/${level}_1250.function -j 4
 done
 step "rce_bank grade flow to placement" make --no-print-directory ci-flow LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
+step "rce_bank grade pins as release 1.1's table" make --no-print-directory pins-placed LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
 step "rce_bank grade placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
 step "rce_bank grade early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_1250 BUILD=build/grade1250
 

@@ -135,8 +135,8 @@ for build in $spare $metal; do
 done
 step "spare base flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_spare BUILD=$spare
 step "spare base and ECO 2 power and drop by rail" make --no-print-directory spare-power-record
-step "pins of the spare base, ECO 2 and the grade against release 1.1" make --no-print-directory pins-compare
-step "layouts of releases 1.0 to 1.3 equal to those of run release-5" sha256sum --check <(grep -v -e build/spare -e build/eco2 runs/release-5.layouts.sha256)
+step "pins of the spare base, ECO 2 and the grade kept from release 1.1" make --no-print-directory pins-compare
+step "layouts of releases 1.0, 1.1, 1.3 and 1.4.1 equal to those of run release-6" sha256sum --check <(grep -v build/grade1250 runs/release-6.layouts.sha256)
 step "hand-off views of every product" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do

@@ -6,6 +6,12 @@ synth = "build/grade1250/rce_bank/synth.v"
 def = "build/grade1250/rce_bank/final.def"
 gds = "build/grade1250/rce_bank/final.gds"
 
+# the grade drops into release 1.1's floorplan
+[frozen]
+start = "build/eco1/rce_bank/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade keeps release 1.1's ports, pin places and outline; cells, clock tree and wires are its own"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rce_bank_1250.func.sdc"]

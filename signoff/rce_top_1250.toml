@@ -10,6 +10,12 @@ synth = "build/grade1250/rce_top/synth.v"
 def = "build/grade1250/rce_top/final.def"
 gds = "build/grade1250/rce_top/final.gds"
 
+# the grade drops into release 1.1's floorplan
+[frozen]
+start = "build/eco1/rce_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade keeps release 1.1's ports, pin places and outline; cells, clock tree and wires are its own"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rce_top_1250.func.sdc"]

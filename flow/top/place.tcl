@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
 set regions [dict create \
   corner [list {u_ring_node.* u_config.*} 0 0 [expr {$queue_x - 2.16}] [expr {$south_strip + 21.6}]] \
   pacing [list {u_pacing_port.*} [expr {$middle - 30}] [expr {$die_height - $north_strip}] [expr {$middle + 30}] $die_height]]
+
+# Where the settings give a band height, each event link's bank-side registers go in a band of the south
+# strip under their bank. Left to the placer, some stay by the west column and use up the bank's budget.
+if {[info exists ::env(EVENT_BAND)]} {
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set box [[$block findInst u_bank$bank] getBBox]
+    dict set regions event$bank [list [list u_event_link$bank.ev_* u_event_link$bank.credit_return*] \
+      [ord::dbu_to_microns [$box xMin]] [expr {$south_strip - $::env(EVENT_BAND)}] \
+      [ord::dbu_to_microns [$box xMax]] $south_strip]
+  }
+}
 dict for {name entry} $regions {
   lassign $entry patterns x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
