@@ -12,7 +12,9 @@ from a review of the 1,250 MHz grade's plan against the requirements and the
 release's records, by a reader with no part in it. F1 to F5 come from a
 review of the plan of the derivative of 2,048 flows, and are listed under
 `Derivative of 2,048 flows`_. K1 to K5 come from a review of the plan of the
-spare cells and ECO 2, listed under `Spare cells and ECO 2`_.
+spare cells and ECO 2, listed under `Spare cells and ECO 2`_, and P1 from a
+review of the plan that puts the grade on release 1.1's pins, listed under
+`Pins of the grade`_.
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +479,42 @@ rate of 1 sound, and showed the faults below.
      - the spare check's distance figure at each level, 10.25 um in the bank
        and 13.81 um in the top (run record Spare base on release 1.1's
        pins; 10.48 and 13.94 um in release 1.4, run record Spare base)
+
+Pins of the grade
+-----------------
+
+One reader with no part in the plan reviewed the section on the grade's pins
+against the requirements, the grade's budgets and records, and release 1.1's
+pin tables, looking for timing and budget faults at the pins. The reader
+found sound the ports, edges and layers of release 1.1's tables against the
+grade, the banks' orientations, the top's scan pins over the banks' (14 um,
+within the 40 um of the scan budgets), the grade's bank budgets worked again
+at 0.800 ns with the new distances (the largest bank pin move, 9.6 um, costs
+about 7.6 ps against at least 12.7 ps of margin), the pacing pins within the
+pacing region, the feedback pins within 12 um of ``fb_ready``, and the ring,
+clock and scan enable pins in the regions that the grade's placer used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - P1
+     - A rebudget from the new flat result would be the second change to the
+       grade's set, whose scan budgets were already derived again (130 and
+       -60 ps to 250 and -55 ps) after its top missed at the clock tree, and
+       the thinnest figure, 3.4 ps on the query inputs, is at top ports with
+       a fixed outside delay, which no bank budget moves.
+     - minor
+     - Every bank port keeps the grade's set unchanged, and a delay outside
+       a budget is fixed in the layout.
+     - flat timing of release 1.2.1 with every bank port of every instance
+       within the grade's set; the one delay found outside it
+       (``ev_valid`` at ``u_bank3``, 193.8 ps of 180) was fixed by placing
+       the event links' bank-side registers under their banks (run record
+       Grade on release 1.1's pins, Port budgets, Budget record of the
+       1,250 MHz grade)

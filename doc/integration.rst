@@ -750,26 +750,36 @@ views.
 Speed grade 1,250 MHz
 ---------------------
 
-Release 1.2 adds a grade of the block in which ``core_clk`` runs at 800 ps
-(1.25 GHz). Both levels are laid out again from the RTL of release 1.1,
-which does not change. The ports, registers and transfers, the answer at the
-seventh ``core_clk`` edge after its query, the resets and their minimum low
-time, and the number of scan chains and their clocks are therefore those
-given above. So are the outlines, the pin edges, the routing layers and the
-shares of the static drop. The figures above that come from a layout (pin
-positions, insertion delays, chain lengths, drops and power) are those of
-release 1.1. The grade's pin places are its own: its pin placer placed them
-from its own netlists on release 1.1's edges and layers, and sign-off's
-``frozen`` check against release 1.1's final layouts (run record Pins against
-release 1.1) finds 147 of the bank's 163 signal pins elsewhere (128 out of
+Release 1.2 added a grade of the block in which ``core_clk`` runs at 800 ps
+(1.25 GHz), and release 1.2.1 replaces its layouts. Both levels are laid out
+again from the RTL of release 1.1, which does not change. The ports,
+registers and transfers, the answer at the seventh ``core_clk`` edge after
+its query, the resets and their minimum low time, and the number of scan
+chains and their clocks are therefore those given above. So are the
+outlines, the pin edges, the routing layers and the shares of the static
+drop.
+
+The grade's pins are release 1.1's at both levels. Both floorplans place
+every signal pin (name, layer, shape and place) from release 1.1's final
+layouts, and sign-off's ``frozen`` check of ``rce_bank_1250`` and
+``rce_top_1250`` against those layouts keeps ``ports``, ``pins``,
+``pin_order`` and ``outline`` (run record Grade on release 1.1's pins).
+Releases 1.1, 1.2.1 and 1.4.1 therefore share their pins at both levels, and
+the grade drops into a floorplan made for release 1.1. Release 1.2 (commit
+c4a7f10) did not: its pin placer placed the pins from its own netlists, and
+the same check finds 147 of the bank's 163 signal pins elsewhere (128 out of
 release 1.1's order, largest move 9.60 um, ``ev_data[58]``) and 467 of the
 top's 497 (410 out of order, largest move 90.53 um, ``fb_data[45]``, an
-unread input). Its abstracts and layouts give its places. Its power is given
-below. Its mean clock insertion delays, from the top's clock pin, are
-265.1 ps at SS and 156.5 ps at FF at the top's registers, and 120.8 to
-121.3 ps at SS and 71.2 to 71.5 ps at FF inside each bank from the bank's
-clock pin (``make own-checks`` on the grade's layouts). Its other layout
-figures are in the run records Grade bank sign-off and Grade top sign-off.
+unread input) (run record Pins against release 1.1). Its layouts and
+abstracts must not be mixed with those of release 1.2.1.
+
+The figures above that come from a layout (insertion delays, chain lengths,
+drops and power) are those of release 1.1. The grade's power is given below.
+Its mean clock insertion delays, from the top's clock pin, are 270.7 ps at SS
+and 165.4 ps at FF at the top's registers, and 119.1 to 119.7 ps at SS and
+70.8 to 71.0 ps at FF inside each bank from the bank's clock pin (``make
+own-checks`` on the layouts of release 1.2.1). Its other layout figures are
+in the run record Grade on release 1.1's pins.
 
 Clocks and external delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,8 +885,9 @@ Power of the 1,250 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power at the workload is measured at TT with the benches run at 0.800 ns,
-the grade's period. The grade has no power goal. Its clocked power rises with
-the clock, and the goals of release 1.1 are not carried over.
+the grade's period, on the layouts of release 1.2.1. The grade has no power
+goal. Its clocked power rises with the clock, and the goals of release 1.1
+are not carried over.
 
 .. list-table::
    :header-rows: 1
@@ -886,13 +897,13 @@ the clock, and the goals of release 1.1 are not carried over.
      - 1,250 MHz grade (mW)
    * - each bank (``rce_bank``)
      - 38.6
-     - 40.5
+     - 40.4
    * - top's own cells and memories
      - 27.4
-     - 29.2
+     - 28.8
    * - whole engine (``rce_top``)
      - 181.6
-     - 191.0
+     - 190.2
 
 Derivative of 2,048 flows
 -------------------------

@@ -39,6 +39,117 @@ checks.
      - df99cc7
      - release 1.4 on release 1.1's pins at both levels, replacing it
      - release-6
+   * - 1.2.1
+     - see below
+     - the 1,250 MHz grade on release 1.1's pins at both levels, replacing
+       release 1.2's grade
+     - release-7
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 replaces the layouts of release 1.2's 1,250 MHz grade. Both
+levels of the grade are laid out again with every signal pin taken from
+release 1.1's final layouts in place of the pin placer, as release 1.4.1's
+are, so releases 1.1, 1.2.1 and 1.4.1 share their pins and the grade drops
+into release 1.1's floorplan. Sign-off's ``frozen`` check of
+``rce_bank_1250`` and ``rce_top_1250`` against release 1.1's final layouts
+keeps ``ports``, ``pins``, ``pin_order`` and ``outline``. The RTL, the
+grade's constraints, its port budgets, outlines, macro places, drop shares
+and SLVT cap are those of release 1.2. The top places the event links'
+bank-side registers in a band under each bank, because on release 1.1's pins
+the placer left one by the west column and ``ev_valid`` at ``u_bank3`` fell
+outside its budget (run record Grade on release 1.1's pins). Release 1.2
+stays buildable from its commit, with its own abstracts.
+
+The figures come from the signed-off grade (run record Grade on release
+1.1's pins), layouts of commit 4143904 recorded by ``--record`` in
+``runs/signoff.csv``, and from their flat timing and own checks. The bank is
+run grade-pins-1 and the top run grade-pins-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - release 1.2.1
+     - run
+   * - core clock
+     - 1.25 GHz
+     - 0.800 ns
+     -
+   * - pins, pin order, ports and outline
+     - release 1.1's, at both levels
+     - sign-off's ``frozen`` check passes at both levels
+     - grade-pins-1, grade-pins-2
+   * - event and query rates, answer latency, rate loop
+     - 1.0, 1.0, at most 9 and 18 cycles
+     - 1.0000, 1.0000, 7 and 16
+     - grade-pins-1, grade-pins-2
+   * - bank setup and hold slack, extracted
+     - at least 0
+     - +24.6 ps at SS, +6.5 ps at FF
+     - grade-pins-1
+   * - top setup and hold slack, extracted
+     - at least 0
+     - +5.7 ps at SS, +7.7 ps at FF
+     - grade-pins-2
+   * - query inputs at the top, setup at SS and hold at FF
+     - at least 0
+     - +3.6 ps and +9.8 ps
+     - grade-pins-2 (``make interface-timing``)
+   * - flat timing across both levels, both modes
+     - setup and hold met at SS and FF
+     - setup +9.8 ps at SS and +130.4 ps at FF, hold +5.5 ps at FF and +27.3
+       ps at SS
+     - grade-pins-2
+   * - bank port budgets
+     - the grade's set, unchanged, held at all four instances
+     - 0 of 68 delays outside it, at least 18.3 ps from each budget
+     - grade-pins-2
+   * - static drop
+     - 3% in all (0.5% bank, 2.5% top)
+     - bank 0.43%, top 2.30% (2.73% added)
+     - grade-pins-1, grade-pins-2
+   * - power at the workload
+     - none
+     - bank 40.4 mW, engine 190.2 mW
+     - grade-pins-1, grade-pins-2
+   * - bank clock means against the top's
+     - within 15 ps
+     - -12.4 to -6.0 ps at SS, -7.5 to -1.9 ps at FF
+     - own checks on grade-pins-2
+   * - port registers against their level's mean
+     - within 40 ps
+     - bank 3.7 ps, top 9.4 ps
+     - grade-pins-1, grade-pins-2
+   * - SLVT share
+     - at most 35%
+     - bank 8.0%, top 9.8%
+     - own checks on grade-pins-2
+   * - outlines
+     - those of release 1.1
+     - bank 57.888 x 113.940 um, top 335.664 x 139.860 um, channels 10.776
+       to 10.800 um
+     - grade-pins-2
+   * - bank cells
+     - 28,000 at most
+     - 13,111 synthesized, 14,947 placed
+     - grade-pins-1
+   * - top cells of its own
+     - 30,000 at most
+     - 12,764 synthesized, 17,715 placed
+     - grade-pins-2
+   * - mutants caught
+     - 85% and 70%
+     - bank 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+     - grade-pins-1, grade-pins-2
+
+.. image:: images/rce_top_1250_final.png
+   :width: 100%
+
+The grade's routed top on release 1.1's pins, drawn by ``make image
+LEVEL=rce_top GRADE=_1250 BUILD=build/grade1250 IMAGE_STAGE=final``.
 
 Release 1.4.1
 -------------
@@ -392,7 +503,10 @@ timing (run f2048-flat-2). It has die limits of its own and no power goal.
 Release 1.2
 -----------
 
-Release 1.2 is commit c4a7f10. From a clean checkout of it, ``make signoff
+Release 1.2 is commit c4a7f10, and its grade is replaced by release 1.2.1.
+The grade's pin placer placed its pins anew, so they are not release 1.1's
+(Integration notes, Speed grade 1,250 MHz). It stays buildable from its
+commit. From a clean checkout of it, ``make signoff
 SIGNOFF_ARGS=--release`` rebuilt releases 1.0 and 1.1 with final layouts
 equal to those of run release-2, built the 1,250 MHz grade, and gave
 ``SIGNOFF PASS`` with the release bars on all six configurations
@@ -711,18 +825,18 @@ Each product is built in a folder of its own under ``build/``.
    * - command
      - result
    * - ``make``
-     - both levels to GDS with ECO 1, in the grade and in the derivative, and
-       the hand-off views of release 1.1 in ``build/handoff/release-1.1``, of
-       the grade in ``build/handoff/grade-1250`` and of the derivative in
-       ``build/handoff/f2048`` (GDS, bank LEF and Liberty, netlists, SPEF,
-       stand-alone SDC, flat timing reports, budget record and a manifest)
+     - every product to GDS and its hand-off views: release 1.1 in
+       ``build/handoff/release-1.1``, the grade of release 1.2.1 in
+       ``build/handoff/release-1.2.1``, the derivative in
+       ``build/handoff/f2048`` and release 1.4.1 in
+       ``build/handoff/release-1.4.1`` (GDS, bank LEF and Liberty, netlists,
+       SPEF, stand-alone SDC, flat timing reports, budget record and a
+       manifest)
    * - ``make signoff``
-     - both levels of release 1.0 from a clean checkout to GDS, ECO 1 on
-       them, the grade to GDS, the check of the layouts of releases 1.0 to
-       1.2 against run release-3, the derivative to GDS, the sign-off
-       command on all eight configurations (each level as released, with
-       ECO 1, in the grade and in the derivative), and the own checks on the
-       ECO layouts, the grade's and the derivative's
+     - every level of every product from a clean checkout to GDS, the
+       sign-off command on all eleven configurations, the check of the final
+       layouts of releases 1.0, 1.1, 1.3 and 1.4.1 against run release-6, and
+       the own checks of each product
    * - ``make gds LEVEL=rce_bank``
      - synthesis, floorplan, power grid, scan, placement, clock tree,
        routing, fill and GDS of the bank
@@ -758,6 +872,17 @@ Each product is built in a folder of its own under ``build/``.
    * - ``make interface-timing LEVEL=rce_top``
      - setup and hold of the top's feedback, query and answer interfaces at
        SS, TT and FF on the final layout
+   * - ``make port-timing LEVEL=...``
+     - worst setup and hold of each interface of a placed level at SS with
+       ideal clocks
+   * - ``make spare``, ``make metal``
+     - the spare base in ``build/spare`` and ECO 2 on its top in
+       ``build/eco2``
+   * - ``make pin-tables``, ``pin-tables-check``, ``pins-compare``
+     - release 1.1's pin tables in ``flow/pins/``, the same tables written
+       again from the rebuilt layouts and compared, and sign-off's
+       ``frozen`` check of the spare base, ECO 2 and the grade against
+       release 1.1's final layouts, which fails on a moved pin
    * - ``make compare-sdc LEVEL=...``
      - worst slack of the final layout with the committed and with the
        hand-off constraints
@@ -827,10 +952,10 @@ and 1.3. None of them is a failed check.
   product), in release 1.0, in ECO 1 and in the grade, though its
   equivalence check and the project's own proofs of the placed bank, the
   ECO bank and the grade's placed and final bank pass.
-* The grade's flat setup at SS is 3.4 ps, on the query inputs. Flat, the
-  mean that their input delays count from takes in the banks' registers,
-  whose means lie 3.5 to 10.6 ps after the top's at SS, and the top alone
-  gives these inputs 11.6 ps.
+* In release 1.2 the grade's flat setup at SS is 3.4 ps, on the query
+  inputs. Flat, the mean that their input delays count from takes in the
+  banks' registers, whose means lie 3.5 to 10.6 ps after the top's at SS,
+  and the top alone gives these inputs 11.6 ps. Release 1.2.1 replaces it.
 * The scrubber's protection against a wrapped count at full width (2^32
   cycles) rests on the specification's derivation and the scrubber test at
   reduced widths, and no run reaches it.
@@ -877,6 +1002,19 @@ These items are open in release 1.4.
 * Its pins are not release 1.1's (Integration notes, Pins of release 1.4).
   Release 1.4.1 replaces it.
 
+These items are open in release 1.2.1.
+
+* The bank and top keep the survivors of release 1.2's grade, bank mutants
+  1, 9, 13 and 99 and top mutants 7, 91, 92 and 102, as in the items above.
+* The top's setup at SS on the query inputs is its thinnest figure: 5.7 ps
+  by sign-off and 3.6 ps by ``make interface-timing``, where a hold cell
+  added by the routed repair takes 31.8 ps. The window between setup at SS
+  and hold at FF on these inputs is 13.4 ps, against 28.6 ps in release 1.2.
+  Flat they keep 9.8 ps, because the banks' means now lie 6.0 to 12.4 ps
+  before the top's at SS (run record Grade on release 1.1's pins).
+* The DRC deck checks a draw of windows at each level, and the windows that
+  no draw took were not run.
+
 These items are open in release 1.4.1.
 
 * The spare base's top keeps release 1.1's survivors (mutants 7, 91, 92 and
@@ -891,8 +1029,6 @@ These items are open in release 1.4.1.
   (sign-off's ``equiv``), and to the patched RTL itself at every compare
   point but 173 of the hop lanes, which sign-off's comparison leaves to
   random cycles, 168 in the spare base (run record ECO 2 again).
-* The grade keeps its own pin places, which differ from release 1.1's at
-  both levels (Integration notes, Speed grade 1,250 MHz).
 * The DRC deck checks a draw of windows at each level. Two more draws passed
   on the spare base's bank and the ECO 2 top (run drc-seeds-3), and the
   windows that no draw took were not run.

@@ -832,8 +832,11 @@ that are set as a share of it. The ring clock (5 ns) and the scan shift clock
 (10 ns), the functional and scan shift modes, the corners, the clock
 uncertainty (25 ps for setup, 10 ps for hold), the 5% on-chip variation
 derate, the routing layers and the outlines (bank 57.888 x 113.940 um, top
-335.664 x 139.860 um) are those of the release. So are the shares of the
-static drop (0.5% inside a bank, 2.5% in the top), the limit of 35% of cells
+335.664 x 139.860 um) are those of the release. Since release 1.2.1 so is
+every signal pin of both levels, taken from release 1.1's final layouts
+(name, layer, shape and place), and sign-off's ``frozen`` check holds the
+grade's ports, pins, pin order and outline to release 1.1's. So are the
+shares of the static drop (0.5% inside a bank, 2.5% in the top), the limit of 35% of cells
 on SLVT and the cell count limits of both levels. The four banks still share
 one abstract and one set of port budgets.
 
@@ -884,6 +887,12 @@ in seconds that rest on a count of cycles, such as the wrap of the refill
 time, are 0.800/0.840 of their value at 1.19 GHz. Times in ns (timestamps
 and base RTT) do not depend on the clock, and the minimum reset length of
 20 ns and 16 cycles still holds.
+
+Because the pins stay where release 1.1 has them, the grade's timing at the
+pins is closed by the port registers' placement, sizing and clock latency
+alone. The second stage of each event link (``ev_valid``, ``ev_data`` and
+the credit return register) is placed under its bank, so that the long
+wire from the west column lies between the link's two stages.
 
 The grade has constraint files of its own,
 ``constraints/rce_bank_1250.func.sdc``, ``rce_bank_1250.shift.sdc``,

@@ -83,3 +83,7 @@ spare-base-2,rce_top,sign-off PASS,23.8,0.0,7.6,0,0,2565.4,spare base on release
 eco2-metal-2,rce_top,sign-off PASS,25.6,0.0,7.6,0,0,2565.4,ECO 2 in metal layers on the spare top of release 1.4.1; 8 spares from corner6 and corner7 within 8.3 um; 31 nets rerouted by the stage; no cell added removed moved or resized; flat 16.4 / 5.9 ps
 drc-seeds-3,both,DRC on two more draws of windows of release 1.4.1,,,,,0,,layouts of spare-base-2 and eco2-metal-2; --seed 2 and --seed 3 passed at rce_bank_spare (36 of 72 windows each) and rce_top_metal (96 of 476 each)
 release-6,all,make signoff --release from a clean checkout,25.6,0.0,7.6,0,0,,commit df99cc7; release 1.4.1 = spare base on release 1.1's pins with ECO 2; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 to 1.3 equal release-5; spare base and ECO 2 equal spare-base-2 and eco2-metal-2; 94 steps passed 0 failed; 111 minutes
+grade-pins-place-1,both,placement of the grade on release 1.1's pins at 0.800 ns,28.7,0.0,,,,2184.3,bank placed 28.7 ps (13.0 in release 1.2); top placed 33.5 ps then 39.7 ps with the event band; ideal clocks; interfaces read with make port-timing
+grade-pins-1,rce_bank,sign-off PASS,24.6,0.0,6.5,0,0,2249.5,grade on release 1.1's pins (frozen ports pins pin_order outline); 40.36 mW; drop 0.43%; SLVT 8.0%
+grade-pins-1,rce_top,final layout and flat timing FAIL,8.1,0.0,6.7,,,,first top on release 1.1's pins; flat ev_valid at u_bank3 193.8 ps outside its 180 ps budget; link register 183 um from its pin
+grade-pins-2,rce_top,sign-off PASS,5.7,0.0,7.7,0,0,2562.4,event links' bank-side registers in a 3.24 um band under each bank; frozen ports pins pin_order outline; flat 9.8 / 5.5 ps; none outside the grade's set; 190.24 mW; drop 2.30%

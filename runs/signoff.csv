@@ -13,18 +13,18 @@ rce_bank,synth_cells,12116
 rce_bank,timed_endpoints,12898
 rce_bank,wire_length_um,64535.9
 rce_bank_1250,bench_rate_loop_cycles,16
-rce_bank_1250,cell_area_um2,2259.54
+rce_bank_1250,cell_area_um2,2249.46
 rce_bank_1250,core_area_um2,6229.28
 rce_bank_1250,die_area_um2,6595.76
 rce_bank_1250,excepted_endpoints,0
 rce_bank_1250,exceptions,2
-rce_bank_1250,hold_slack_ns,0.006399
+rce_bank_1250,hold_slack_ns,0.006473
 rce_bank_1250,period_ns,0.8
-rce_bank_1250,power_mw,40.4637
-rce_bank_1250,setup_slack_ns,0.028023
+rce_bank_1250,power_mw,40.3644
+rce_bank_1250,setup_slack_ns,0.024588
 rce_bank_1250,synth_cells,13111
 rce_bank_1250,timed_endpoints,12898
-rce_bank_1250,wire_length_um,69414.8
+rce_bank_1250,wire_length_um,68059.1
 rce_bank_eco,bench_rate_loop_cycles,16
 rce_bank_eco,cell_area_um2,2093.62
 rce_bank_eco,core_area_um2,6229.28
@@ -83,19 +83,19 @@ rce_top,wire_length_um,176890
 rce_top_1250,bench_event_rate,1
 rce_top_1250,bench_pacing_latency_cycles,7
 rce_top_1250,bench_query_rate,1
-rce_top_1250,cell_area_um2,2612.24
+rce_top_1250,cell_area_um2,2562.41
 rce_top_1250,core_area_um2,46946
 rce_top_1250,die_area_um2,46946
 rce_top_1250,excepted_endpoints,336
 rce_top_1250,exceptions,16
-rce_top_1250,hold_slack_ns,0.007713
+rce_top_1250,hold_slack_ns,0.007683
 rce_top_1250,max_delays_ns,15.8
 rce_top_1250,period_ns,0.8
-rce_top_1250,power_mw,191.018
-rce_top_1250,setup_slack_ns,0.012502
-rce_top_1250,synth_cells,13837
-rce_top_1250,timed_endpoints,14670
-rce_top_1250,wire_length_um,183721
+rce_top_1250,power_mw,190.241
+rce_top_1250,setup_slack_ns,0.005715
+rce_top_1250,synth_cells,12764
+rce_top_1250,timed_endpoints,14702
+rce_top_1250,wire_length_um,177607
 rce_top_eco,bench_event_rate,1
 rce_top_eco,bench_pacing_latency_cycles,7
 rce_top_eco,bench_query_rate,1

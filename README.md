@@ -6,9 +6,10 @@ rates. Four identical hardened bank partitions (`rce_bank`) sit under one top
 level (`rce_top`), which normalizes each feedback event, reads its class
 parameters and queues it to the bank that owns the flow. The engine is built
 in ASAP7 from one RTL as several products. Release 1.1 holds 1,024 flows (256
-a bank) with 29 register-file and SRAM macros at 1.19 GHz. Release 1.2 adds a
-speed grade at 1.25 GHz, and release 1.3 a derivative of 2,048 flows (512 a
-bank, 45 macros) at 1.19 GHz. Release 1.4.1 is release 1.1 laid out again
+a bank) with 29 register-file and SRAM macros at 1.19 GHz. Release 1.2 added a
+speed grade at 1.25 GHz, which release 1.2.1 lays out again on release 1.1's
+pins, and release 1.3 a derivative of 2,048 flows (512 a bank, 45 macros) at
+1.19 GHz. Release 1.4.1 is release 1.1 laid out again
 on release 1.1's pins with spare cells at both levels, and ECO 2, a change of
 the `line_rate` register, made on its top in the metal layers alone. It
 replaces release 1.4, whose pins had moved.
@@ -28,52 +29,63 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts, which run release-6 rebuilt
-from a clean checkout of commit df99cc7 and signed off again; release 1.4.1's
-equal those of runs spare-base-2 and eco2-metal-2. Each cell names the run
+The figures are those of the signed-off layouts. Those of releases 1.1, 1.3
+and 1.4.1 are the layouts that run release-6 rebuilt from a clean checkout of
+commit df99cc7 and signed off again, release 1.4.1's equal to those of runs
+spare-base-2 and eco2-metal-2. The grade's are those of release 1.2.1, from
+runs grade-pins-1 and grade-pins-2 on the layouts of commit 4143904. Each cell names the run
 that measured its figure. Bank and top figures are given in that order.
 Figures of paths through the memories and of the memories' power are
 estimates, because the memories are modelled by typical-only views and stated
 figures. Releases gives every target of each product and its run in the
 section of the release.
 
-| target | required | 1.1 | 1.2, 1,250 MHz grade | 1.3, 2,048 flows | 1.4.1, spare base with ECO 2 |
+| target | required | 1.1 | 1.2.1, 1,250 MHz grade | 1.3, 2,048 flows | 1.4.1, spare base with ECO 2 |
 | --- | --- | --- | --- | --- | --- |
-| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-top-5) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-2) |
-| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-top-5) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-2) |
-| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-top-5) | 7 (f2048-top-5) | 7 (eco2-metal-2) |
-| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-bank-2) | 16 (f2048-bank-4) | 16 (spare-base-2) |
-| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +28.0, +12.5 ps (grade-bank-2, grade-top-5) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +26.7, +25.6 ps (spare-base-2, eco2-metal-2) |
-| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.4, +7.7 ps (grade-bank-2, grade-top-5) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +5.5, +7.6 ps (spare-base-2, eco2-metal-2) |
-| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +3.4, +6.9 ps (grade-flat-2) | +5.9, +8.1 ps (f2048-flat-2) | +16.4, +5.9 ps (eco2-metal-2) |
-| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, no rebudget (grade-flat-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-2) |
-| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.75% (grade-bank-2, grade-top-5) | 2.29% (f2048-bank-4, f2048-top-5) | 2.63% (spare-base-2) |
-| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 15,026, 18,382 (grade-bank-2, grade-top-5) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 13,971 and 17,736, with 360 and 1,053 spares (spare-base-2) |
-| pins against release 1.1's | the same in release 1.4.1, by sign-off's frozen check | release 1.1 | own places (pins-compare-1) | own interface | the same (spare-base-2, eco2-metal-2) |
-| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.8 um (grade-top-5) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-2) |
-| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 191.0 mW (grade-top-5) | 225.6 mW (f2048-top-5) | 182.1 mW (eco2-metal-2) |
+| clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-pins-2) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-2) |
+| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-pins-2) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-2) |
+| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-pins-2) | 7 (f2048-top-5) | 7 (eco2-metal-2) |
+| rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-pins-1) | 16 (f2048-bank-4) | 16 (spare-base-2) |
+| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +24.6, +5.7 ps (grade-pins-1, grade-pins-2) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +26.7, +25.6 ps (spare-base-2, eco2-metal-2) |
+| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.5, +7.7 ps (grade-pins-1, grade-pins-2) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +5.5, +7.6 ps (spare-base-2, eco2-metal-2) |
+| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +9.8, +5.5 ps (grade-pins-2) | +5.9, +8.1 ps (f2048-flat-2) | +16.4, +5.9 ps (eco2-metal-2) |
+| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, the grade's set unchanged (grade-pins-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-2) |
+| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.73% (grade-pins-1, grade-pins-2) | 2.29% (f2048-bank-4, f2048-top-5) | 2.63% (spare-base-2) |
+| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 14,947, 17,715 (grade-pins-1, grade-pins-2) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 13,971 and 17,736, with 360 and 1,053 spares (spare-base-2) |
+| pins against release 1.1's | the same in releases 1.2.1 and 1.4.1, by sign-off's frozen check | release 1.1 | the same (grade-pins-1, grade-pins-2) | own interface | the same (spare-base-2, eco2-metal-2) |
+| channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.776 to 10.8 um (grade-pins-2) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-2) |
+| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 190.2 mW (grade-pins-2) | 225.6 mW (f2048-top-5) | 182.1 mW (eco2-metal-2) |
 
 ## Status
+
+Release 1.2.1 lays out the 1,250 MHz grade again on release 1.1's pins and
+replaces release 1.2's grade, whose pins had moved (pins-compare-1). Both
+levels passed sign-off with `--record` (grade-pins-1, grade-pins-2), with
+sign-off's frozen check holding release 1.1's ports, pins, pin order and
+outline at both, flat timing met setup and hold at SS and FF in both modes
+with every bank port inside the grade's unchanged budget set, and the own
+checks of release 1.2 passed. `make pins-compare` passes for every product
+and fails on release 1.2's grade. The release run from a clean checkout has
+not been made yet.
 
 Release 1.4.1 (commit df99cc7) is signed off and replaces release 1.4, whose
 pins were not release 1.1's (pins-compare-1). In run release-6, every level
 of every product was rebuilt from a clean checkout by `make signoff
 SIGNOFF_ARGS=--release`, releases 1.0 to 1.3 came out with the layouts of
 run release-5, all eleven configurations passed sign-off under the release
-bars, sign-off's frozen check held release 1.1's ports, pins, pin order and
-outline at both levels of release 1.4.1, and all 94 of the project's own
-steps passed with nothing pending.
+bars, and all 94 of the project's own steps passed with nothing pending.
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
 the full-width benches and are caught only by reduced-width or module tests,
 which sign-off cannot run. The derivative's top mutant 103 leaves every bench
 output unchanged and is proved so only at the release's widths. DRC is run on
-a draw of windows. The grade keeps pin places of its own. Sign-off compares
-part of the pacing product and of the hop lanes with their netlists by random
-simulation only, though the equivalence proofs pass. Flat setup at SS is thin
-on the grade's query inputs (3.4 ps) and the derivative's hop lane (5.9 ps).
-No run reaches the scrubber's wrapped count at full width.
+a draw of windows. Sign-off compares part of the pacing product and of the
+hop lanes with their netlists by random simulation only, though the
+equivalence proofs pass. The grade's top has 5.7 ps of setup at SS on its
+query inputs alone (9.8 ps flat), and the derivative's flat setup at SS is
+5.9 ps on its hop lane. No run reaches the scrubber's wrapped count at full
+width.
 
 ## Building
 
@@ -86,7 +98,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (43 steps, 0 failed, in 13 minutes on a clean clone of commit df99cc7) |
+| `make ci` | the landing checks (44 steps; 43 passed in 13 minutes on a clean clone of commit df99cc7, before the grade's pin step) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
