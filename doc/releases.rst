@@ -40,7 +40,7 @@ checks.
      - release 1.4 on release 1.1's pins at both levels, replacing it
      - release-6
    * - 1.2.1
-     - see below
+     - 05bbe9a
      - the 1,250 MHz grade on release 1.1's pins at both levels, replacing
        release 1.2's grade
      - release-7
@@ -48,7 +48,8 @@ checks.
 Release 1.2.1
 -------------
 
-Release 1.2.1 replaces the layouts of release 1.2's 1,250 MHz grade. Both
+Release 1.2.1 is commit 05bbe9a, and replaces the layouts of release 1.2's
+1,250 MHz grade. Both
 levels of the grade are laid out again with every signal pin taken from
 release 1.1's final layouts in place of the pin placer, as release 1.4.1's
 are, so releases 1.1, 1.2.1 and 1.4.1 share their pins and the grade drops
@@ -61,6 +62,18 @@ bank-side registers in a band under each bank, because on release 1.1's pins
 the placer left one by the west column and ``ev_valid`` at ``u_bank3`` fell
 outside its budget (run record Grade on release 1.1's pins). Release 1.2
 stays buildable from its commit, with its own abstracts.
+
+From a clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` rebuilt
+releases 1.0, 1.1, 1.3 and 1.4.1 with final layouts equal to those of run
+release-6, built the grade with final layouts equal to those of runs
+grade-pins-1 and grade-pins-2, and gave ``SIGNOFF PASS`` with the release
+bars on all eleven configurations. ``make pins-compare`` passed for the spare
+base, ECO 2 and the grade. Every own check passed (94 steps, 0 failed) and
+the hand-off views of the four products were written, the grade's in
+``build/handoff/release-1.2.1``, with nothing pending (run release-7, 111
+minutes, record Release 1.2.1). ``runs/release-7.layouts.sha256`` holds the
+hashes of all eleven final DEFs. Two more DRC draws passed at both levels
+(run grade-drc-seeds-2).
 
 The figures come from the signed-off grade (run record Grade on release
 1.1's pins), layouts of commit 4143904 recorded by ``--record`` in
@@ -1012,8 +1025,9 @@ These items are open in release 1.2.1.
   and hold at FF on these inputs is 13.4 ps, against 28.6 ps in release 1.2.
   Flat they keep 9.8 ps, because the banks' means now lie 6.0 to 12.4 ps
   before the top's at SS (run record Grade on release 1.1's pins).
-* The DRC deck checks a draw of windows at each level, and the windows that
-  no draw took were not run.
+* The DRC deck checks a draw of windows at each level. Two more draws passed
+  at both levels (run grade-drc-seeds-2), and the windows that no draw took
+  were not run.
 
 These items are open in release 1.4.1.
 

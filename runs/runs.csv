@@ -87,3 +87,5 @@ grade-pins-place-1,both,placement of the grade on release 1.1's pins at 0.800 ns
 grade-pins-1,rce_bank,sign-off PASS,24.6,0.0,6.5,0,0,2249.5,grade on release 1.1's pins (frozen ports pins pin_order outline); 40.36 mW; drop 0.43%; SLVT 8.0%
 grade-pins-1,rce_top,final layout and flat timing FAIL,8.1,0.0,6.7,,,,first top on release 1.1's pins; flat ev_valid at u_bank3 193.8 ps outside its 180 ps budget; link register 183 um from its pin
 grade-pins-2,rce_top,sign-off PASS,5.7,0.0,7.7,0,0,2562.4,event links' bank-side registers in a 3.24 um band under each bank; frozen ports pins pin_order outline; flat 9.8 / 5.5 ps; none outside the grade's set; 190.24 mW; drop 2.30%
+grade-drc-seeds-2,both,DRC on two more draws of windows of release 1.2.1,,,,,0,,layouts of grade-pins-1 and grade-pins-2; --seed 2 and --seed 3 passed at rce_bank_1250 (36 of 72 windows each) and rce_top_1250 (96 of 476 each)
+release-7,all,make signoff --release from a clean checkout,5.7,0.0,7.7,0,0,,commit 05bbe9a; release 1.2.1 = the grade on release 1.1's pins; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 1.1 1.3 and 1.4.1 equal release-6; grade equal grade-pins-1 and grade-pins-2; 94 steps passed 0 failed; 111 minutes

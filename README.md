@@ -29,11 +29,10 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts. Those of releases 1.1, 1.3
-and 1.4.1 are the layouts that run release-6 rebuilt from a clean checkout of
-commit df99cc7 and signed off again, release 1.4.1's equal to those of runs
-spare-base-2 and eco2-metal-2. The grade's are those of release 1.2.1, from
-runs grade-pins-1 and grade-pins-2 on the layouts of commit 4143904. Each cell names the run
+The figures are those of the signed-off layouts, which run release-7 rebuilt
+from a clean checkout of commit 05bbe9a and signed off again. Those of
+releases 1.1, 1.3 and 1.4.1 equal the layouts of run release-6, and the
+grade's, release 1.2.1, those of runs grade-pins-1 and grade-pins-2. Each cell names the run
 that measured its figure. Bank and top figures are given in that order.
 Figures of paths through the memories and of the memories' power are
 estimates, because the memories are modelled by typical-only views and stated
@@ -58,22 +57,18 @@ section of the release.
 
 ## Status
 
-Release 1.2.1 lays out the 1,250 MHz grade again on release 1.1's pins and
-replaces release 1.2's grade, whose pins had moved (pins-compare-1). Both
-levels passed sign-off with `--record` (grade-pins-1, grade-pins-2), with
-sign-off's frozen check holding release 1.1's ports, pins, pin order and
-outline at both, flat timing met setup and hold at SS and FF in both modes
-with every bank port inside the grade's unchanged budget set, and the own
-checks of release 1.2 passed. `make pins-compare` passes for every product
-and fails on release 1.2's grade. The release run from a clean checkout has
-not been made yet.
-
-Release 1.4.1 (commit df99cc7) is signed off and replaces release 1.4, whose
-pins were not release 1.1's (pins-compare-1). In run release-6, every level
-of every product was rebuilt from a clean checkout by `make signoff
-SIGNOFF_ARGS=--release`, releases 1.0 to 1.3 came out with the layouts of
-run release-5, all eleven configurations passed sign-off under the release
-bars, and all 94 of the project's own steps passed with nothing pending.
+Release 1.2.1 (commit 05bbe9a) is signed off and replaces release 1.2's
+grade, whose pins had moved (pins-compare-1). It lays out the 1,250 MHz grade
+again on release 1.1's pins, so releases 1.1, 1.2.1 and 1.4.1 share their
+pins at both levels. In run release-7, every level of every product was
+rebuilt from a clean checkout by `make signoff SIGNOFF_ARGS=--release`,
+releases 1.0, 1.1, 1.3 and 1.4.1 came out with the layouts of run release-6,
+all eleven configurations passed sign-off under the release bars,
+sign-off's frozen check held release 1.1's ports, pins, pin order and
+outline at both levels of the grade and of release 1.4.1, flat timing of
+the grade met setup and hold at SS and FF in both modes with every bank port
+inside its unchanged budget set, and all 94 of the project's own steps
+passed with nothing pending.
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
@@ -98,7 +93,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (44 steps; 43 passed in 13 minutes on a clean clone of commit df99cc7, before the grade's pin step) |
+| `make ci` | the landing checks (44 steps, 0 failed, in 13 minutes on a clean clone of commit 05bbe9a) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
