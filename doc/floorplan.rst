@@ -158,11 +158,11 @@ Two regions hold the placement of registers that the floorplan fixes:
 The regions are made in the placement stage, after the scan swap, because the
 swap replaces each flop by a new instance that would leave its group.
 
-The 1,250 MHz grade adds one region a bank, ``event0`` to ``event3``, over
-the bank's width and the 3.24 um of the south strip under it (12 rows, the
-upper four of them cut away by the bank's keep-out). Each holds the 66 bank-side
-registers of its event link (``ev_valid``, ``ev_data`` and
-``credit_return``). The release's builds make no such region.
+The 1,250 MHz grade adds one region a bank, ``event0`` to ``event3``, over the
+bank's width and the 3.24 um of the south strip under it (12 rows, the upper
+four of them cut away by the bank's keep-out). Each holds the 66 bank-side
+registers of its event link (``ev_valid``, ``ev_data`` and ``credit_return``).
+The release's builds make no such region.
 
 Pins
 ----
