@@ -425,12 +425,12 @@ must run while a reset is low.
      - a reset of this domain alone
    * - ``core_rst_n``
      - ``core_clk``
-     - 20 ns and 16 ``core_clk`` cycles
+     - 20 ns, 16 ``core_clk`` cycles and three ``ring_clk`` cycles
      - clears the pipelines, queues, credits and configuration registers of
        the top and the banks, and the banks initialize their arrays again
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 20 ns and 16 ``core_clk`` cycles
+     - 20 ns, 16 ``core_clk`` cycles and three ``ring_clk`` cycles
      - clears the ring node, and the core domain keeps working
 
 The minimum covers three ``ring_clk`` cycles for the ring side to see a core

@@ -429,7 +429,7 @@ the same format.
      - 0 for a request, 1 for a response
    * - 53:52
      - status
-     - in a response, see below
+     - in a response, see below, and ignored in a request
    * - 63:54
      - tag
      - carried unchanged from request to response
@@ -451,12 +451,17 @@ the same format.
 A response, or a request whose node field differs from ``ring_node_id``,
 leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A
 request for this node is taken off the ring, and its slot leaves empty. The
-node serves one request at a time, from taking it until the core side has
-lowered its acknowledge, and answers any other request for this node that
-arrives meanwhile with status 3. An answer given at once (status 1 while the
-core is seen in reset, and status 3) leaves in the slot of its own request.
-A response after an access leaves in the first cycle whose incoming slot is
-empty. The ring master must therefore leave empty slots.
+node serves one request at a time. A request for this node that arrives
+between taking another and sending its response is answered with status 3.
+One that arrives after the response, before the core side has lowered its
+acknowledge, is held and served once the acknowledge falls. An answer given
+at once (status 1 while the core is seen in reset, and status 3) leaves in
+the slot of its own request. A response after an access can leave at most
+six ``ring_clk`` cycles and eight ``core_clk`` cycles after the edge that
+took its request, counting each synchronizer one edge late, or four
+``core_clk`` cycles and one ``ring_clk`` cycle more for a request held behind
+the previous acknowledge. It leaves in the first cycle from then on whose
+incoming slot is empty. The ring master must therefore leave empty slots.
 
 A response carries its request's address, node, write and tag fields
 unchanged, with the response bit set and the status. Its data field is the
@@ -608,9 +613,12 @@ and a write may or may not have taken effect. The core reset clears the
 configuration registers and the staging register in any case, and only a
 ``class_high`` write can survive it. After its reset, the core side serves a
 request only once it has seen the request low, so an access from before the
-reset never takes effect late. A request that arrives in the first cycles
-after the core reset ends may still get status 1, until the node sees the
-new status.
+reset never takes effect late. The node's view of the core reset follows
+each edge of ``core_rst_n`` by at most four ``core_clk`` cycles and three
+``ring_clk`` cycles, counting each synchronizer one edge late. From that long
+after ``core_rst_n`` falls until it rises, a request gets status 1 at once.
+Within that time after either edge, a request may get status 1 or be
+handled as usual.
 
 A ring reset clears the node. Frames that arrive while ``ring_rst_n`` is low
 are lost, and so may be frames that arrive before the fourth rising edge of
@@ -625,15 +633,16 @@ Ready outputs around a core reset
 ``fb_ready`` and ``pq_ready`` change only at ``core_clk`` edges. They fall at
 the third or fourth edge after ``core_rst_n`` falls, the first edge at which
 the synchronized reset clears them. The rest of the top is reset one edge
-later and the banks three edges later. Events and queries in flight are
+later and the banks two edges later. Events and queries in flight are
 lost, including any taken at the edge at which the ready outputs fall, and
 the banks initialize their state again. ``pa_valid`` stays low from one
 edge after the ready outputs fall until the first query taken after the
 reset is answered.
 
-After ``core_rst_n`` rises, ``fb_ready`` may rise at the third or fourth
-edge. Events taken then wait in the bank queues until the banks return their
-credits. ``pq_ready`` stays low until all banks have initialized, which takes
+After ``core_rst_n`` rises, ``fb_ready`` rises at the fourth edge, or the
+fifth where the reset synchronizer takes the rise one edge late. Events taken
+then wait in the bank queues until the banks return their credits.
+``pq_ready`` stays low until all banks have initialized, which takes
 ``FLOWS_PER_BANK`` / 2 cycles after the bank leaves reset.
 
 Queries while pq_ready is low
@@ -646,10 +655,10 @@ would have appeared.
 Events with no valid hop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An event with a hop count of 0 is taken like any other and counts toward its
-bank's limit for ``fb_ready`` until it is dropped at T2. It writes no queue
-entry, uses no credit and changes no state. Hop counts of 6 and 7 are taken
-as 5.
+An event with a hop count of 0 is taken like any other. It is not loaded
+into T2, and leaves its bank's count for ``fb_ready`` at the edge after the
+one that took it. It writes no queue entry, uses no credit and changes no
+state. Hop counts of 6 and 7 are taken as 5.
 
 Derivative of 2,048 flows
 -------------------------

@@ -510,9 +510,12 @@ ECO 1.
 
 The counter widths are parameters, so the scrubber can be tested at reduced
 widths. At the widths of the scrubber test (``TIME_BITS`` 13,
-``SATURATION_BITS`` 6, ``SCRUB_LIMIT_BITS`` 5), C is 5 and N = 32 lies below
-W, so owed reads queue and are caught up in the following slots. A walk then
-takes at most 128 W + N cycles, within the reduced window of 2^13 - 2^6.
+``SATURATION_BITS`` 6, ``SCRUB_LIMIT_BITS`` 5), ``scrub_hold`` rises 2^5 + 1
+edges after an array's last slot, and the cycle that the top frees gives the
+array its slot at the fourth edge after that, so W is 2^5 + 5 = 37 cycles. C
+is 5 and N = 32 lies below W, so owed reads queue and are caught up in the
+following slots. A walk then takes at most 128 W + N = 4,768 cycles, within
+the reduced window of 2^13 - 2^6 = 8,128.
 
 Top event path
 --------------
@@ -537,7 +540,8 @@ Top event path
    * - T9
      - queue entry, the bank queue's write launched
 
-An event with a hop count of 0 is dropped at T2. ``fb_ready`` is a register.
+An event with a hop count of 0 is not loaded into T2, and leaves its bank's
+count at the edge after the one that took it. ``fb_ready`` is a register.
 Each bank has a reservation count of the events sampled at T1 for it that
 have neither left its queue nor been dropped. ``fb_ready`` is high in a cycle
 when every count, after the previous edge's changes, is at most 63, so one
@@ -564,14 +568,15 @@ strip beside the bank, and the bank's input buffer:
    * - 14
      - event issues into E2, ``ev_credit`` register set
    * - 16
-     - credit returned to the queue's counter
+     - credit returned to the queue's counter, usable by a queue read from
+       edge 17
    * - 29
      - rate state and rate copy writes launched (E17)
    * - 30
      - writes done, a query sampled at T1q at edge 28 sees the new rate
 
-The credit loop is six cycles, within the eight credits, so a queue can send
-every cycle.
+The credit loop is seven cycles, within the eight credits, so a queue can
+send every cycle.
 
 A ring access to the class table takes ``fb_ready`` low for one cycle and uses
 the table in the cycle that this frees, so no event waits. The throughput
@@ -623,7 +628,8 @@ The ring node runs on ``ring_clk`` beside the ring pins. A frame is one
      - 0 for a request, 1 for a response
    * - 53:52
      - status
-     - in a response: 0 done, 1 core in reset, 2 no such register, 3 busy
+     - ignored in a request, and in a response: 0 done, 1 core in reset, 2 no
+       such register, 3 busy
    * - 63:54
      - tag
      - carried unchanged from request to response
@@ -746,7 +752,8 @@ address of each array a cycle, for ``FLOWS_PER_BANK`` / 2 cycles:
 * rate state: current and target at ``cfg_line_rate``, stage 0, rebase time 0,
   fresh 1,
 * pacing state: credit ``cfg_burst_cap << 13``, refill time 0, and the cycle
-  counter starts at 0,
+  counter is 0 at the edge that raises ``bank_ready`` and counts every edge
+  after it,
 * rate copy: both halves at ``cfg_line_rate``.
 
 It then raises ``bank_ready``, returns its event credits and starts its
@@ -779,10 +786,10 @@ completes or drops a started access. The core domain keeps working.
 
 Each domain's reset status is synchronized into the other with two flops.
 
-Each reset must stay low for at least 20 ns and at least 16 ``core_clk``
-cycles. That covers three ``ring_clk`` cycles for the ring side to see a core
-reset and lower its request, the two-flop synchronizers on both sides, and
-the core pipelines' reset stages.
+Each reset must stay low for at least 20 ns, 16 ``core_clk`` cycles and
+three ``ring_clk`` cycles. The ``ring_clk`` cycles let the ring side see a
+core reset and lower its request, and the rest covers the two-flop
+synchronizers on both sides and the core pipelines' reset stages.
 
 Timing budget
 -------------
@@ -886,7 +893,7 @@ Bring-up of the grade must therefore always write ``line_rate``, with
 in seconds that rest on a count of cycles, such as the wrap of the refill
 time, are 0.800/0.840 of their value at 1.19 GHz. Times in ns (timestamps
 and base RTT) do not depend on the clock, and the minimum reset length of
-20 ns and 16 cycles still holds.
+20 ns, 16 ``core_clk`` cycles and three ``ring_clk`` cycles still holds.
 
 Because the pins stay where release 1.1 has them, the grade's timing at the
 pins is closed by the port registers' placement, sizing and clock latency
@@ -1080,12 +1087,12 @@ the ports are as in the release.
 
 The scrubber test of release 1.1 does not fit 512 flows. At its widths
 (``TIME_BITS`` 13, ``SATURATION_BITS`` 6, ``SCRUB_LIMIT_BITS`` 5) the cap
-brings C down to 13 - 9 = 4, so N = 16, W is 2^5 + 32 = 64, and the gap can
-reach 256 W + N = 16,400 cycles against a window of 2^13 - 2^6 = 8,128. The
-derivative runs the test at ``TIME_BITS`` 15 with the other two widths
-unchanged. C is then 6 (``SCRUB_LIMIT_BITS`` + 1, equal to the cap of
-15 - 9), N = 64 equals W, and the gap is at most 256 x 64 + 64 = 16,448
-cycles, within the window of 2^15 - 2^6 = 32,704.
+brings C down to 13 - 9 = 4, so N = 16, W is 2^5 + 5 = 37 as in the
+release, and the gap can reach 256 W + N = 9,488 cycles against a window of
+2^13 - 2^6 = 8,128. The derivative runs the test at ``TIME_BITS`` 15 with the
+other two widths unchanged. C is then 6 (``SCRUB_LIMIT_BITS`` + 1, equal to
+the cap of 15 - 9), N = 64 lies above W, and the gap is at most 256 x 64 + 37
+= 16,421 cycles, within the window of 2^15 - 2^6 = 32,704.
 
 Floorplan and size
 ~~~~~~~~~~~~~~~~~~
