@@ -419,26 +419,32 @@ signoff:
 
 # hand-off views, one folder a product
 .DEFAULT_GOAL := handoff
-HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1
-GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.2.1
-F2048_HANDOFF_DIR ?= $(BUILD)/handoff/f2048
-SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4.1
+HANDOFF_DIR ?= $(BUILD)/handoff/release-1.1.1
+GRADE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.2.2
+F2048_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.3.1
+SPARE_HANDOFF_DIR ?= $(BUILD)/handoff/release-1.4.2
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2)
 handoff_view = --view "$(1)" "$(2)" "$(3)"
+handoff_eco3 = $(MAKE) --no-print-directory handoff-views BUILD=$(ECO3_BUILD)/$(1) HANDOFF_TOP_WRITER=eco3-$(1) \
+  HANDOFF_TOP_SCRIPT="eco/staging.tcl and flow/top/finish.tcl"
 handoff:
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco3-release
+	$(call handoff_eco3,release) HANDOFF_DIR=$(HANDOFF_DIR)
 	$(MAKE) --no-print-directory grade
-	$(MAKE) --no-print-directory handoff-views GRADE=_1250 BUILD=$(GRADE_BUILD) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco3-grade
+	$(call handoff_eco3,grade) GRADE=_1250 HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 	$(MAKE) --no-print-directory f2048
-	$(MAKE) --no-print-directory handoff-views GRADE=_f2048 BUILD=$(F2048_BUILD) HANDOFF_DIR=$(F2048_HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco3-f2048
+	$(call handoff_eco3,f2048) GRADE=_f2048 HANDOFF_DIR=$(F2048_HANDOFF_DIR)
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory metal
-	$(MAKE) --no-print-directory handoff-views GRADE=_spare BUILD=$(METAL_BUILD) HANDOFF_DIR=$(SPARE_HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco3-spare
+	$(call handoff_eco3,spare) GRADE=_spare HANDOFF_DIR=$(SPARE_HANDOFF_DIR)
 
-# Release 1.1 is release 1.0 with ECO 1, and its top's layout is the release's merged with the ECO bank's
-# GDS. The grade's and the derivative's layouts are their own. Release 1.4.1 is the spare base's bank and its
-# top with ECO 2 in metal layers.
+# Release 1.1.1 is release 1.0 with ECO 1 and its top with ECO 3. The grade's and the derivative's layouts
+# are their own, their tops with ECO 3. Release 1.4.2 is the spare base's bank and its top with ECO 2 and
+# ECO 3 in metal layers. Each product's top is written by its ECO 3 stage.
 HANDOFF_WRITERS_ := eco-bank eco-top eco-views
 HANDOFF_WRITERS__1250 := grade-bank grade-top grade-views
 HANDOFF_WRITERS__f2048 := f2048-bank f2048-top f2048-views
@@ -448,9 +454,9 @@ HANDOFF_SCRIPTS__1250 := flow/finish.tcl
 HANDOFF_SCRIPTS__f2048 := flow/finish.tcl
 HANDOFF_SCRIPTS__spare := flow/finish.tcl
 HANDOFF_TOP_SCRIPT__spare := eco/metal.tcl
-handoff_writer = make $(word $(1),$(HANDOFF_WRITERS_$(GRADE)))
+handoff_writer = make $(or $(if $(filter 2,$(1)),$(HANDOFF_TOP_WRITER)),$(word $(1),$(HANDOFF_WRITERS_$(GRADE))))
 HANDOFF_SOURCE_rce_bank = $(call handoff_writer,1) ($(HANDOFF_SCRIPTS_$(GRADE)))
-HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) ($(or $(HANDOFF_TOP_SCRIPT_$(GRADE)),flow/top/finish.tcl))
+HANDOFF_SOURCE_rce_top = $(call handoff_writer,2) ($(or $(HANDOFF_TOP_SCRIPT),$(HANDOFF_TOP_SCRIPT_$(GRADE)),flow/top/finish.tcl))
 .PHONY: handoff-views
 handoff-views:
 	rm -rf $(HANDOFF_DIR)
@@ -526,3 +532,4 @@ include f2048/f2048.mk
 -include flow/spare.mk
 -include eco/metal.mk
 -include tests/spares/spares.mk
+-include eco/eco3.mk

@@ -91,6 +91,7 @@ eco-views:
 ECO_TOP_LINKS := final.v final.spef floorplan.def place.def synth.v
 ECO_TOP_LEFS := $(foreach macro,$(MACROS_rce_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_BANK))/views/rce_bank.lef
 eco-top:
+	$(MAKE) --no-print-directory bank-abstract
 	$(MAKE) --no-print-directory gds LEVEL=rce_top
 	mkdir -p $(ECO_TOP)
 	for file in $(ECO_TOP_LINKS); do ln -sfn $(abspath $(BUILD))/rce_top/$$file $(ECO_TOP)/$$file; done
@@ -112,11 +113,11 @@ eco-equivalence:
 eco-equivalence-run: $(ECO_BANK)/final.v
 	$(call equiv_run,$(ECO_BANK)/final.v)
 
-# power and drop by rail from the sign-off runs of ECO 1
+# power and drop by rail of release 1.1.1, the ECO 1 bank and the ECO 3 top
 .PHONY: eco-power-record
 eco-power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
-	  rce_bank=$(BUILD)/signoff/rce_bank_eco/report.json rce_top=$(BUILD)/signoff/rce_top_eco/report.json
+	  rce_bank=$(BUILD)/signoff/rce_bank_eco/report.json rce_top=$(BUILD)/signoff/rce_top_eco3/report.json
 
 # the ECO bank with the patch's cells highlighted, drawn in the layout viewer without a screen
 .PHONY: eco-image

@@ -35,4 +35,4 @@ f2048-equivalence-run:
 # power and drop by rail from the derivative's sign-off runs
 f2048-power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
-	  rce_bank=$(BUILD)/signoff/rce_bank_f2048/report.json rce_top=$(BUILD)/signoff/rce_top_f2048/report.json
+	  rce_bank=$(BUILD)/signoff/rce_bank_f2048/report.json rce_top=$(BUILD)/signoff/rce_top_f2048_eco3/report.json

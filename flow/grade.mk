@@ -17,15 +17,15 @@ grade-top: eco-source
 	$(grade_make) gds LEVEL=rce_top
 
 # power and drop by rail from the grade's sign-off runs, and power by instance group beside an earlier
-# product's sign-off, release 1.1's unless GRADE_POWER_BESIDE names another folder of sign-off runs
-GRADE_POWER_BESIDE ?= release-1.1 $(BUILD)/signoff/rce_bank_eco $(BUILD)/signoff/rce_top_eco
+# product's sign-off, release 1.1.1's unless GRADE_POWER_BESIDE names another folder of sign-off runs
+GRADE_POWER_BESIDE ?= release-1.1.1 $(BUILD)/signoff/rce_bank_eco $(BUILD)/signoff/rce_top_eco3
 grade-power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
-	  rce_bank=$(BUILD)/signoff/rce_bank_1250/report.json rce_top=$(BUILD)/signoff/rce_top_1250/report.json
+	  rce_bank=$(BUILD)/signoff/rce_bank_1250/report.json rce_top=$(BUILD)/signoff/rce_top_1250_eco3/report.json
 	python3 scripts/power_share.py $(word 1,$(GRADE_POWER_BESIDE))=$(word 2,$(GRADE_POWER_BESIDE))/power/instances.tsv \
 	  grade=$(BUILD)/signoff/rce_bank_1250/power/instances.tsv
 	python3 scripts/power_share.py $(word 1,$(GRADE_POWER_BESIDE))=$(word 3,$(GRADE_POWER_BESIDE))/power/instances.tsv \
-	  grade=$(BUILD)/signoff/rce_top_1250/power/instances.tsv
+	  grade=$(BUILD)/signoff/rce_top_1250_eco3/power/instances.tsv
 
 # setup and hold of the top's interfaces at each corner of the final layout
 INTERFACE_DIR ?= $(BUILD)/interfaces

@@ -16,17 +16,17 @@ spare-views:
 spare-top: eco-source
 	$(spare_make) gds LEVEL=rce_top
 
-# power and drop by rail of the spare base and of ECO 2, and power by instance group beside release 1.1
+# power and drop by rail of the spare base and of release 1.4.2, and power by instance group beside release 1.1.1
 .PHONY: spare-power-record
 spare-power-record:
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
 	  rce_bank=$(BUILD)/signoff/rce_bank_spare/report.json rce_top=$(BUILD)/signoff/rce_top_spare/report.json
 	python3 scripts/power_record.py --limit $(IR_DROP_LIMIT_PCT) \
-	  rce_bank=$(BUILD)/signoff/rce_bank_spare/report.json rce_top=$(BUILD)/signoff/rce_top_metal/report.json
-	python3 scripts/power_share.py release-1.1=$(BUILD)/signoff/rce_bank_eco/power/instances.tsv \
+	  rce_bank=$(BUILD)/signoff/rce_bank_spare/report.json rce_top=$(BUILD)/signoff/rce_top_metal_eco3/report.json
+	python3 scripts/power_share.py release-1.1.1=$(BUILD)/signoff/rce_bank_eco/power/instances.tsv \
 	  spare-base=$(BUILD)/signoff/rce_bank_spare/power/instances.tsv
-	python3 scripts/power_share.py release-1.1=$(BUILD)/signoff/rce_top_eco/power/instances.tsv \
-	  spare-base=$(BUILD)/signoff/rce_top_spare/power/instances.tsv eco-2=$(BUILD)/signoff/rce_top_metal/power/instances.tsv
+	python3 scripts/power_share.py release-1.1.1=$(BUILD)/signoff/rce_top_eco3/power/instances.tsv \
+	  spare-base=$(BUILD)/signoff/rce_top_spare/power/instances.tsv release-1.4.2=$(BUILD)/signoff/rce_top_metal_eco3/power/instances.tsv
 
 # each level of the spare base with its spares highlighted, and the ECO 2 top with the spares it used
 .PHONY: spare-images
@@ -74,11 +74,15 @@ PINS_SPARE ?= $(SPARE_BUILD)
 PINS_METAL ?= $(BUILD)/eco2
 PINS_GRADE ?= $(BUILD)/grade1250
 PINS_OUT ?= $(BUILD)/pins
+PINS_ECO3 ?= $(BUILD)/eco3
 pins_products = spare-bank:rce_bank:$(PINS_SPARE)/rce_bank:$(PINS_SPARE)/rce_bank/views \
   spare-top:rce_top:$(PINS_SPARE)/rce_top:$(PINS_SPARE)/rce_bank/views \
   metal-top:rce_top:$(PINS_METAL)/rce_top:$(PINS_SPARE)/rce_bank/views \
   grade-bank:rce_bank:$(PINS_GRADE)/rce_bank:$(PINS_GRADE)/rce_bank/views \
-  grade-top:rce_top:$(PINS_GRADE)/rce_top:$(PINS_GRADE)/rce_bank/views
+  grade-top:rce_top:$(PINS_GRADE)/rce_top:$(PINS_GRADE)/rce_bank/views \
+  eco3-release-top:rce_top:$(PINS_ECO3)/release/rce_top:$(PINS_ECO3)/release/rce_bank/views \
+  eco3-grade-top:rce_top:$(PINS_ECO3)/grade/rce_top:$(PINS_ECO3)/grade/rce_bank/views \
+  eco3-spare-top:rce_top:$(PINS_ECO3)/spare/rce_top:$(PINS_ECO3)/spare/rce_bank/views
 pins-compare:
 	mkdir -p $(PINS_OUT)
 	$(foreach product,$(pins_products),$(call pins_compare,$(subst :, ,$(product)))$(newline))

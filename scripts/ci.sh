@@ -76,6 +76,13 @@ step "rce_bank spare base spares" make --no-print-directory check-spares LEVEL=r
 step "rce_bank spare base placed netlist equivalent to RTL" make --no-print-directory equivalence LEVEL=rce_bank GRADE=_spare BUILD=build/spare
 step "rce_bank spare base early sign-off" make --no-print-directory signoff-early LEVEL=rce_bank GRADE=_spare BUILD=build/spare
 
+# ECO 3 on the top of every product
+step "ECO 3 sources, patches applied" make --no-print-directory eco3-sources
+for config in rce_top_eco3 rce_top_1250_eco3 rce_top_f2048_eco3 rce_top_metal_eco3; do
+  step "$config function" signoff run signoff/$config.toml --only lock,design,bench --out build/signoff/$config.function -j 4
+done
+step "ECO 3 staging test fails on the released RTL" make --no-print-directory eco3-fails
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
