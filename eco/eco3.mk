@@ -53,6 +53,8 @@ eco3_rtl = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.
 
 # Synthesis of the patched RTL is the equivalence reference. The top is the product's routed top with the
 # change, finished and merged with the product's bank, which is linked beside it.
+# the derivative's scan and reset benches, read from BUILD/source/tests
+ECO3_TESTS_f2048 := $(F2048_SOURCE)
 ECO3_BASE_TARGETS_release := eco
 ECO3_BASE_TARGETS_grade := grade
 ECO3_BASE_TARGETS_f2048 := f2048
@@ -66,6 +68,7 @@ eco3-$(1): eco3-synth-$(1)
 	$(ECO3_MAKE_$(1)) eco3-stage LEVEL=rce_top ECO3_START=$(abspath $(ECO3_START_$(1))) \
 	  ECO3_TOP=$(abspath $(ECO3_BUILD))/$(1)/rce_top ECO3_CELLS=$(ECO3_CELLS_$(1))
 	ln -sfn $(abspath $(ECO3_BANK_$(1))) $(ECO3_BUILD)/$(1)/rce_bank
+	$(if $(ECO3_TESTS_$(1)),ln -sfn $(abspath $(ECO3_TESTS_$(1))) $(ECO3_BUILD)/$(1)/source)
 	ln -sfn $(abspath $(ECO3_BUILD))/$(1)/synth/synth.v $(ECO3_BUILD)/$(1)/rce_top/synth.v
 endef
 $(foreach product,$(ECO3_PRODUCTS),$(eval $(call eco3_product,$(product))))
