@@ -96,6 +96,22 @@ rce_top_1250,setup_slack_ns,0.005715
 rce_top_1250,synth_cells,12764
 rce_top_1250,timed_endpoints,14702
 rce_top_1250,wire_length_um,177607
+rce_top_1250_eco3,bench_event_rate,1
+rce_top_1250_eco3,bench_pacing_latency_cycles,7
+rce_top_1250_eco3,bench_query_rate,1
+rce_top_1250_eco3,cell_area_um2,2565.61
+rce_top_1250_eco3,core_area_um2,46946
+rce_top_1250_eco3,die_area_um2,46946
+rce_top_1250_eco3,excepted_endpoints,336
+rce_top_1250_eco3,exceptions,16
+rce_top_1250_eco3,hold_slack_ns,0.007683
+rce_top_1250_eco3,max_delays_ns,15.8
+rce_top_1250_eco3,period_ns,0.8
+rce_top_1250_eco3,power_mw,190.241
+rce_top_1250_eco3,setup_slack_ns,0.005713
+rce_top_1250_eco3,synth_cells,13930
+rce_top_1250_eco3,timed_endpoints,14702
+rce_top_1250_eco3,wire_length_um,177842
 rce_top_eco,bench_event_rate,1
 rce_top_eco,bench_pacing_latency_cycles,7
 rce_top_eco,bench_query_rate,1
@@ -112,6 +128,22 @@ rce_top_eco,setup_slack_ns,0.016898
 rce_top_eco,synth_cells,11705
 rce_top_eco,timed_endpoints,14686
 rce_top_eco,wire_length_um,175270
+rce_top_eco3,bench_event_rate,1
+rce_top_eco3,bench_pacing_latency_cycles,7
+rce_top_eco3,bench_query_rate,1
+rce_top_eco3,cell_area_um2,2456.96
+rce_top_eco3,core_area_um2,46946
+rce_top_eco3,die_area_um2,46946
+rce_top_eco3,excepted_endpoints,336
+rce_top_eco3,exceptions,16
+rce_top_eco3,hold_slack_ns,0.006879
+rce_top_eco3,max_delays_ns,15.84
+rce_top_eco3,period_ns,0.84
+rce_top_eco3,power_mw,181.637
+rce_top_eco3,setup_slack_ns,0.016879
+rce_top_eco3,synth_cells,11583
+rce_top_eco3,timed_endpoints,14686
+rce_top_eco3,wire_length_um,175470
 rce_top_f2048,bench_event_rate,1
 rce_top_f2048,bench_pacing_latency_cycles,7
 rce_top_f2048,bench_query_rate,1
@@ -128,6 +160,22 @@ rce_top_f2048,setup_slack_ns,0.011519
 rce_top_f2048,synth_cells,12761
 rce_top_f2048,timed_endpoints,14754
 rce_top_f2048,wire_length_um,186707
+rce_top_f2048_eco3,bench_event_rate,1
+rce_top_f2048_eco3,bench_pacing_latency_cycles,7
+rce_top_f2048_eco3,bench_query_rate,1
+rce_top_f2048_eco3,cell_area_um2,2511.67
+rce_top_f2048_eco3,core_area_um2,62148.6
+rce_top_f2048_eco3,die_area_um2,62148.6
+rce_top_f2048_eco3,excepted_endpoints,336
+rce_top_f2048_eco3,exceptions,16
+rce_top_f2048_eco3,hold_slack_ns,0.008048
+rce_top_f2048_eco3,max_delays_ns,15.84
+rce_top_f2048_eco3,period_ns,0.84
+rce_top_f2048_eco3,power_mw,225.595
+rce_top_f2048_eco3,setup_slack_ns,0.011519
+rce_top_f2048_eco3,synth_cells,12714
+rce_top_f2048_eco3,timed_endpoints,14754
+rce_top_f2048_eco3,wire_length_um,186818
 rce_top_metal,bench_event_rate,1
 rce_top_metal,bench_pacing_latency_cycles,7
 rce_top_metal,bench_query_rate,1
@@ -144,6 +192,22 @@ rce_top_metal,setup_slack_ns,0.025634
 rce_top_metal,synth_cells,11523
 rce_top_metal,timed_endpoints,14686
 rce_top_metal,wire_length_um,176340
+rce_top_metal_eco3,bench_event_rate,1
+rce_top_metal_eco3,bench_pacing_latency_cycles,7
+rce_top_metal_eco3,bench_query_rate,1
+rce_top_metal_eco3,cell_area_um2,2565.39
+rce_top_metal_eco3,core_area_um2,46946
+rce_top_metal_eco3,die_area_um2,46946
+rce_top_metal_eco3,excepted_endpoints,336
+rce_top_metal_eco3,exceptions,16
+rce_top_metal_eco3,hold_slack_ns,0.007579
+rce_top_metal_eco3,max_delays_ns,15.84
+rce_top_metal_eco3,period_ns,0.84
+rce_top_metal_eco3,power_mw,182.115
+rce_top_metal_eco3,setup_slack_ns,0.025641
+rce_top_metal_eco3,synth_cells,11518
+rce_top_metal_eco3,timed_endpoints,14686
+rce_top_metal_eco3,wire_length_um,176498
 rce_top_spare,bench_event_rate,1
 rce_top_spare,bench_pacing_latency_cycles,7
 rce_top_spare,bench_query_rate,1
