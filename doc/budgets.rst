@@ -5093,3 +5093,35 @@ at every instance within the budgets of the single rebudget:
      - ``u_bank3/u_event_pipeline.pending[13][42]$_DFF_P_/QN`` to ``scan_out[13]``
 
 .. end of generated table
+
+Bank ports with ECO 3
+---------------------
+
+ECO 3 (releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2) changes no budget set. Flat
+timing of each ECO 3 top with its product's bank puts every delay inside its
+budget at every instance (run eco3-2). Against the same flat run on the top
+before the change, every bank port's setup, hold and delays stay within
+0.1 ps, except those of ``scan_in`` and ``scan_out``. Their paths reach the
+top's scan ports, whose outside delays count from a clock reference register
+that the constraints' helper picks on the layout, and it picks another on
+the ECO 3 tops. Their figures move by up to 16.2, 7.2, 0.4 and 8.9 ps in
+releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - least setup slack at a bank port
+     - least hold slack at a bank port
+   * - 1.1.1
+     - 141.8 ps (``bank_ready`` at ``u_bank2``)
+     - 19.0 ps (``scan_in`` at ``u_bank3``)
+   * - 1.2.2
+     - 174.6 ps (``bank_ready`` at ``u_bank2``)
+     - 44.1 ps (``cfg_burst_cap`` at ``u_bank0``)
+   * - 1.3.1
+     - 110.6 ps (``bank_ready`` at ``u_bank0``)
+     - 20.5 ps (``scan_in`` at ``u_bank0``)
+   * - 1.4.2
+     - 185.4 ps (``bank_ready`` at ``u_bank3``)
+     - 23.6 ps (``scan_in`` at ``u_bank3``)

@@ -518,3 +518,112 @@ clock and scan enable pins in the regions that the grade's placer used.
        the event links' bank-side registers under their banks (run record
        Grade on release 1.1's pins, Port budgets, Budget record of the
        1,250 MHz grade)
+
+ECO 3 on every product
+----------------------
+
+One reader with no part in the change reviewed ECO 3 (the staging register
+cleared by the core reset) on its first layouts: the RTL and bench patches,
+the stage on each product's top, the sign-off configurations and the make
+and CI steps. The reader found the RTL patch sound, the new-cell form equal
+to the patched RTL at all 32 bits of releases 1.1.1, 1.2.2 and 1.3.1, the
+reset polarity right in all four products (traced to ``core_rst_n``
+through five inversions), and the new paths within setup and hold, and
+showed the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - The spare form took four NORs that ECO 2 already used, so the zero
+       detect of ``line_rate`` lost its drivers and four staging bits took
+       ECO 2's data bits into their next state.
+     - serious
+     - A spare is taken only while its output is open and every input is
+       on a tie-low net, and the stage stops on a touched net with other
+       than one driver. The spare form gates the shared load enable instead
+       of each bit, with four spares.
+     - sign-off of the first layout failed ``structure``, ``equiv``,
+       ``rtl`` and ``gatesim``; ``rce_top_metal_eco3`` (run record ECO 3 on
+       every product)
+   * - E2
+     - Release 1.1's top database was written from its DEF and holds no
+       supply rules, so the 36 new cells and the fill placed again had their
+       supply pins on no net.
+     - serious
+     - The stage adds the grid's rules where the start database has none,
+       and stops on a new cell off the supply nets.
+     - sign-off's ``grid`` failed on the first layout; ``rce_top_eco3``
+   * - E3
+     - No document or record covered the four new releases, and none told
+       software for releases 1.0 to 1.4.1 that the register survives a
+       reset.
+     - serious
+     - Releases, integration notes, README and run record, with the rule
+       for software on the earlier releases.
+     - documents of release 1.1.1 to 1.4.2
+   * - E4
+     - On the derivative two reset drivers hung 136 um of wire on the reset
+       register's own output, which made every core reset path about 65 ps
+       later and missed the slew limit by 1 ps at two pins.
+     - minor
+     - Reset inputs take only leaf nets of the reset tree, which drive no
+       buffer.
+     - the stage's electrical report has no violation on any product
+   * - E5
+     - The first spare form spent 40 spares, every NOR near the
+       configuration registers, with a weak fan-out that brought the staging
+       setup slack to 22.6 ps.
+     - minor
+     - Gating the shared load enable takes four spares and leaves 118 ps.
+     - ``rce_top_metal_eco3``
+   * - E6
+     - The reset polarity is taken from the register's name.
+     - minor
+     - The stage stops unless the register has a single inverted output,
+       and ``equiv`` proves the result. A resynthesis that moved the
+       inverter would be caught there, not by the stage.
+     - sign-off ``equiv`` on all four
+   * - E7
+     - The failing case showed one of the specification's two cases in one
+       simulator.
+     - minor
+     - ``make eco3-fails`` requires the power-up, core reset and all-ones
+       failures in the four-state simulator. The two-state failure was shown
+       once by hand on release 1.1's RTL (power-up only with the random
+       start of the design files), and no make step repeats it.
+     - ``make eco3-fails``
+   * - E8
+     - The staging run could not see a corrupted staged value, and its core
+       reset case set 14 of 32 bits.
+     - minor
+     - The run writes a class pair and reads it back, and stages every bit
+       before a second reset.
+     - ``make eco3-bench``
+   * - E9
+     - The frozen tables promised less than they could, and the grade's
+       release 1.1 pins rested on the own comparison.
+     - minor
+     - Each table keeps the clock tree and the mesh layers (M8, M9, V7, V8)
+       too. The grade's ECO 3 top keeps its own placement by ``frozen`` and
+       release 1.1's pins by ``make pins-compare``.
+     - ``make pins-compare``
+   * - E10
+     - The released tops are no longer signed off by ``make signoff``.
+     - minor
+     - They are the start databases of ECO 3, held to run release-7's
+       layouts by their hashes and signed off in that run. Their
+       configurations stay in the tree.
+     - Releases, Building
+   * - E11
+     - ``make eco3`` on an empty build folder stopped on a missing start
+       database.
+     - minor
+     - Each product's ECO 3 target builds its start layout first.
+     - ``make signoff`` from a clean checkout (run release-8)

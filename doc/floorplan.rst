@@ -564,6 +564,12 @@ inverter join their outputs, and an OAI22 merges the result with the
 inverted bit 0. The two decode groups beside the configuration registers
 hold six NOR4 between them.
 
+ECO 2 takes eight spares from the groups ``corner6`` and ``corner7``, and
+ECO 3 four more (a NAND2 and an inverter of ``corner5``, a NOR4 of ``g18``
+and an inverter of ``corner4``), which leaves 1,041 of the top's 1,053 spares
+free. A spare counts as free only while its output is open and every input
+is on its group's tie-low net.
+
 The tie-low cell of a group drives one net, ``spare_<group>_low``, which
 holds every input of the group's spares, the flop's clock, data, scan enable
 and scan input too. Outputs have no net. Spare gates and their tie nets are

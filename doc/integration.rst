@@ -470,6 +470,13 @@ Software brings the engine up in this order:
    ``class_high[e]``, with no other class word's write between the two.
 4. Start the feedback and the queries.
 
+Step 3 is a requirement in releases 1.0 to 1.4.1, whose staging register
+keeps its value through a core reset and holds no known value after
+power-up. There a ``class_high[e]`` write must follow its own
+``class_low[e]`` write. Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 clear the
+register at the core reset, so a lone ``class_high[e]`` write takes a low
+half of 0.
+
 Port budgets of the bank
 ------------------------
 
@@ -1456,8 +1463,8 @@ built (run record Derivative bank sign-off).
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's hand-off folder is ``build/handoff/f2048``. It holds the
-views listed under Hand-off views, made from the derivative's layouts: the
+The derivative's hand-off folder is ``build/handoff/release-1.3.1``. It holds
+the views listed under Hand-off views, made from the derivative's layouts: the
 GDS of both levels with the bank merged into the top, the bank's abstract and
 its Liberty views at SS, TT and FF, the final netlists, SPEF, the hand-off
 SDCs of both modes, the flat timing reports, the budget record and the
@@ -1571,6 +1578,58 @@ within 0.02%.
      - 181.6
      - 182.1
 
-The figures are those of runs spare-base-2 and eco2-metal-2. Release 1.4.1's
-hand-off folder is ``build/handoff/release-1.4.1``, with the views listed
-under Hand-off views, made from the spare base's bank and the ECO 2 top.
+The figures are those of runs spare-base-2 and eco2-metal-2.
+
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2
+--------------------------------------
+
+Each of these releases is the release before it (1.1, 1.2.1, 1.3 and 1.4.1)
+with ECO 3 made on its top, so that the core reset clears the class staging
+register (specification, Registers). The chip sees the release before: the
+ports, every signal pin of both levels, the outlines, the clocks, the
+constraints, the port budgets, the bump positions and the bank with its
+abstract and timing views are unchanged. Sign-off's ``frozen`` check of
+``rce_top_eco3``, ``rce_top_1250_eco3``, ``rce_top_f2048_eco3`` and
+``rce_top_metal_eco3`` keeps ``ports``, ``pins``, ``pin_order`` and
+``outline`` against each top's start, with the clock tree and the layers M8,
+M9, V7 and V8. The tops of releases 1.1.1, 1.2.2 and 1.4.2 keep release
+1.1's pins (``make pins-compare``).
+
+In releases 1.1.1, 1.2.2 and 1.3.1 the top gains 36 cells on free sites
+beside the staging register, and every other cell keeps its place. Release
+1.4.2 is changed in the metal layers alone, on four spare cells of the spare
+base, so its base layers are release 1.4.1's. The top's GDS, netlist, SPEF
+and flat timing reports differ from the release before, and none of them
+may be mixed with those of another release.
+
+Software sees one change: a ``class_high[e]`` write after power-up or a core
+reset without its own ``class_low[e]`` write takes a low half of 0 (Connecting
+the interfaces).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - engine power (mW)
+     - top static drop
+     - hand-off folder
+   * - 1.1.1
+     - 181.6
+     - 2.21%
+     - ``build/handoff/release-1.1.1``
+   * - 1.2.2
+     - 190.2
+     - 2.30%
+     - ``build/handoff/release-1.2.2``
+   * - 1.3.1
+     - 225.6
+     - 2.00%
+     - ``build/handoff/release-1.3.1``
+   * - 1.4.2
+     - 182.1
+     - 2.21%
+     - ``build/handoff/release-1.4.2``
+
+The figures are those of run eco3-2, and the bank's power and drop are those
+of the release before. Each folder holds the views listed under Hand-off
+views, made from the product's bank and its ECO 3 top.

@@ -44,6 +44,145 @@ checks.
      - the 1,250 MHz grade on release 1.1's pins at both levels, replacing
        release 1.2's grade
      - release-7
+   * - 1.1.1, 1.2.2, 1.3.1, 1.4.2
+     - 14b387a
+     - releases 1.1, 1.2.1, 1.3 and 1.4.1 with ECO 3, the class staging
+       register cleared by the core reset, on their tops, replacing them
+     - release-8
+
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2
+--------------------------------------
+
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 are commit 14b387a. Each is the
+release before it (1.1, 1.2.1, 1.3 and 1.4.1) with ECO 3 made on its top, so
+that the core reset clears the class staging register as the specification
+states (Registers). In the releases before, the register has no reset, and a
+``class_high[e]`` write after power-up or a core reset without a
+``class_low[e]`` write of its own puts a stale or unknown low half into the
+class word. The banks and their views, every pin of both levels, the
+constraints, the port budget sets, outlines, grids and bump positions are
+those of the releases before.
+
+The RTL change is ``eco/staging_reset.patch`` on a copy of each product's
+sources, with ``eco/staging_test.patch``, whose bench run ``staging`` writes
+``class_high`` after power-up, after a core reset of minimum length and after
+every bit has been staged, and reads the low half back. The run fails on the
+RTL of every release before (``make eco3-fails``) and passes with every other
+run on the four patched copies (``make eco3-bench``, 45 runs).
+``eco/staging.tcl`` brings the change into each routed top (``make eco3``):
+
+* releases 1.1.1, 1.2.2 and 1.3.1 get an AND2 of each staging flop's next
+  state and ``reset_n`` in front of the flop and four reset drivers, 36 new
+  cells on free sites with every other cell locked, and 70 nets routed again,
+* release 1.4.2 is changed in the metal layers alone, on spare cells of the
+  spare base. The register's shared load enable passes a spare NAND and
+  inverter with ``reset_n``, and the enable's inverter into the hold term
+  gives way to a spare NOR with the inverted reset, four spares and nine
+  nets. Against the spare base no cell is added, removed, moved or resized,
+  so its base layers are those of release 1.4.1.
+
+Each reset input takes a leaf net of the reset tree, so no other reset path
+is slowed. Sign-off's ``frozen`` check holds each top to its start layout:
+ports, pins, pin order, outline, the clock tree and the mesh layers (M8, M9,
+V7 and V8), with the place of every start cell in releases 1.1.1, 1.2.2 and
+1.3.1 and the spare base's base layers in release 1.4.2. ``make
+pins-compare`` holds the tops of releases 1.1.1, 1.2.2 and 1.4.2 to release
+1.1's pins.
+
+``make signoff`` signs off the four ECO 3 tops in place of the tops of the
+releases before. It builds those as the start layouts and checks them
+against the hashes of run release-7, in which they were signed off, and
+their configurations stay in ``signoff/``. The own checks, power records and
+hand-off views are those of the ECO 3 layouts. Releases 1.1, 1.2.1, 1.3 and
+1.4.1 stay buildable from commit 8cddc03.
+
+The figures are those of the sign-off runs of commit d9b8ace with
+``--record`` (runs eco3-2, layouts equal to those of commit 14b387a), of
+their flat timing and own checks, and of the banks' sign-off runs, whose
+layouts are those of the releases before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - 1.1.1
+     - 1.2.2
+     - 1.3.1
+     - 1.4.2
+   * - staging register after a core reset
+     - cleared
+     - cleared
+     - cleared
+     - cleared
+     - cleared
+   * - cells of the change
+     - 
+     - 36 new
+     - 36 new
+     - 36 new
+     - 4 spares, none added
+   * - top setup and hold slack, sign-off
+     - at least 0
+     - +16.9, +6.9 ps
+     - +5.7, +7.7 ps
+     - +11.5, +8.0 ps
+     - +25.6, +7.6 ps
+   * - staging flops' setup slack at SS, before and after
+     - at least 0
+     - 316.7, 282.9 ps
+     - 214.6, 179.1 ps
+     - 312.1, 278.4 ps
+     - 215.9, 118.0 ps
+   * - flat setup at SS and hold at FF
+     - at least 0
+     - +19.2, +6.8 ps
+     - +9.7, +5.5 ps
+     - +5.9, +8.1 ps
+     - +16.4, +5.9 ps
+   * - bank ports outside their budgets
+     - none, the product's set unchanged
+     - 0 of 68
+     - 0 of 68
+     - 0 of 68
+     - 0 of 68
+   * - static drop, both levels added
+     - at most 3%
+     - 0.42 + 2.21%
+     - 0.43 + 2.30%
+     - 0.29 + 2.00%
+     - 0.42 + 2.21%
+   * - engine power at the workload
+     - at most 184 mW in 1.1.1 and 1.4.2
+     - 181.6 mW
+     - 190.2 mW
+     - 225.6 mW
+     - 182.1 mW
+   * - top cells placed
+     - 30,000 at most
+     - 16,946
+     - 17,751
+     - 17,366
+     - 17,736, with 1,053 spares, 12 of them used
+   * - nets whose wires changed, by sign-off
+     - 
+     - 71
+     - 70
+     - 71
+     - 43, with ECO 2's
+
+.. image:: images/rce_top_eco3_corner.png
+   :width: 60%
+
+The south-west corner of release 1.1.1's top (0 to 60 um each way) with the
+36 new cells highlighted beside the staging register, drawn by ``make
+eco3-images``.
+
+.. image:: images/rce_top_metal_eco3_corner.png
+   :width: 60%
+
+The same corner of release 1.4.2's top with the four spares that ECO 3
+connected.
 
 Release 1.2.1
 -------------
@@ -838,18 +977,20 @@ Each product is built in a folder of its own under ``build/``.
    * - command
      - result
    * - ``make``
-     - every product to GDS and its hand-off views: release 1.1 in
-       ``build/handoff/release-1.1``, the grade of release 1.2.1 in
-       ``build/handoff/release-1.2.1``, the derivative in
-       ``build/handoff/f2048`` and release 1.4.1 in
-       ``build/handoff/release-1.4.1`` (GDS, bank LEF and Liberty, netlists,
+     - every product to GDS and its hand-off views: release 1.1.1 in
+       ``build/handoff/release-1.1.1``, the grade of release 1.2.2 in
+       ``build/handoff/release-1.2.2``, the derivative of release 1.3.1 in
+       ``build/handoff/release-1.3.1`` and release 1.4.2 in
+       ``build/handoff/release-1.4.2`` (GDS, bank LEF and Liberty, netlists,
        SPEF, stand-alone SDC, flat timing reports, budget record and a
        manifest)
    * - ``make signoff``
-     - every level of every product from a clean checkout to GDS, the
-       sign-off command on all eleven configurations, the check of the final
-       layouts of releases 1.0, 1.1, 1.3 and 1.4.1 against run release-6, and
-       the own checks of each product
+     - every level of every product from a clean checkout to GDS with ECO 3
+       on every top, the sign-off command on all eleven configurations
+       (release 1.0's levels, each product's bank, the spare base's top and
+       the four ECO 3 tops), the check of the final layouts of releases 1.0
+       to 1.4.1 against run release-7, and the own checks of each product on
+       its ECO 3 layouts
    * - ``make gds LEVEL=rce_bank``
      - synthesis, floorplan, power grid, scan, placement, clock tree,
        routing, fill and GDS of the bank
@@ -891,11 +1032,21 @@ Each product is built in a folder of its own under ``build/``.
    * - ``make spare``, ``make metal``
      - the spare base in ``build/spare`` and ECO 2 on its top in
        ``build/eco2``
+   * - ``make eco3``
+     - ECO 3 in ``build/eco3``: the patched copies of the sources in
+       ``build/eco3/source-*``, and for each product (``eco3-release``,
+       ``eco3-grade``, ``eco3-f2048``, ``eco3-spare``) the synthesis of its
+       patched RTL and its top with the change in ``build/eco3/PRODUCT``,
+       beside a link to its bank
+   * - ``make eco3-bench``, ``eco3-fails``, ``eco3-images``
+     - every top bench run of the four patched copies, the staging run's
+       failure on each released RTL, and the pictures of the changed corner
    * - ``make pin-tables``, ``pin-tables-check``, ``pins-compare``
      - release 1.1's pin tables in ``flow/pins/``, the same tables written
        again from the rebuilt layouts and compared, and sign-off's
-       ``frozen`` check of the spare base, ECO 2 and the grade against
-       release 1.1's final layouts, which fails on a moved pin
+       ``frozen`` check of the spare base, ECO 2, the grade and the ECO 3
+       tops of releases 1.1.1, 1.2.2 and 1.4.2 against release 1.1's final
+       layouts, which fails on a moved pin
    * - ``make compare-sdc LEVEL=...``
      - worst slack of the final layout with the committed and with the
        hand-off constraints
@@ -927,8 +1078,10 @@ and its bank through placement with the equivalence of the placed netlist
 and the early run. For the derivative it adds the lock, design and bench
 checks of both configurations, the scrubber test with its failing case, and
 the bank through placement with the floorplan check and its failing case,
-equivalence of the placed netlist and the early run. It ends with the count
-of passed and failed steps.
+equivalence of the placed netlist and the early run. For ECO 3 it adds the
+patched sources, the lock, design and bench checks of the four ECO 3
+configurations, and the staging run's failure on each released RTL. It ends
+with the count of passed and failed steps.
 
 Open items
 ----------
@@ -1046,3 +1199,29 @@ These items are open in release 1.4.1.
 * The DRC deck checks a draw of windows at each level. Two more draws passed
   on the spare base's bank and the ECO 2 top (run drc-seeds-3), and the
   windows that no draw took were not run.
+
+These items are open in releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2.
+
+* The items of the release before stay open in each. The tops' mutant draws
+  leave the same survivors as before (7, 91, 92 and 102 in releases 1.1.1,
+  1.2.2 and 1.4.2, and 17, 92, 93 and 103 in release 1.3.1).
+* Sign-off's ``equiv`` proves each final netlist equal to the synthesis of
+  its patched RTL with no point open. Its ``rtl`` comparison with the patched
+  RTL left 428, 435, 335 and 435 points of the hop lanes to random cycles in
+  runs eco3-2, where release 1.4.1's ECO 2 top left 173. Those runs shared
+  the machine four at a time.
+* The staging run fails on the released RTL in the four-state simulator by
+  ``make eco3-fails``. Its failure in the two-state simulation that sign-off
+  runs was shown once by hand, on release 1.1's RTL, where the power-up case
+  fails only with the random start that the design files give it. No make
+  step repeats it.
+* The grade's ECO 3 top keeps release 1.1's pins by ``make pins-compare``,
+  and its sign-off's ``frozen`` table holds it to release 1.2.1's top.
+* On the grade's ECO 3 top ``make interface-timing`` gives the query inputs
+  4.6 ps of setup at SS and 9.9 ps of hold at FF (release 1.2.1: 3.6 and
+  9.8 ps). The outside delays count from a clock reference register that
+  the constraints' helper picks on the layout, and on the ECO 3 top it picks
+  ``u_event_link3.ev_data[52]`` in place of ``u_event_link0.west_data[19]``.
+  Sign-off's 5.7 ps on the top is unchanged.
+* The DRC deck checks a draw of windows on each ECO 3 top, and no other draw
+  was run on them.

@@ -89,3 +89,8 @@ grade-pins-1,rce_top,final layout and flat timing FAIL,8.1,0.0,6.7,,,,first top 
 grade-pins-2,rce_top,sign-off PASS,5.7,0.0,7.7,0,0,2562.4,event links' bank-side registers in a 3.24 um band under each bank; frozen ports pins pin_order outline; flat 9.8 / 5.5 ps; none outside the grade's set; 190.24 mW; drop 2.30%
 grade-drc-seeds-2,both,DRC on two more draws of windows of release 1.2.1,,,,,0,,layouts of grade-pins-1 and grade-pins-2; --seed 2 and --seed 3 passed at rce_bank_1250 (36 of 72 windows each) and rce_top_1250 (96 of 476 each)
 release-7,all,make signoff --release from a clean checkout,5.7,0.0,7.7,0,0,,commit 05bbe9a; release 1.2.1 = the grade on release 1.1's pins; SIGNOFF PASS with release bars on all eleven configurations; layouts of 1.0 1.1 1.3 and 1.4.1 equal release-6; grade equal grade-pins-1 and grade-pins-2; 94 steps passed 0 failed; 111 minutes
+eco3-1,rce_top,sign-off FAIL,,,,,,,first ECO 3 layouts of all four tops; spare form took four of ECO 2's NORs (structure equiv rtl gatesim failed on rce_top_metal_eco3); release 1.1.1 new cells and fill off the supply nets (grid); derivative reset drivers on the reset register's output; runs stopped
+eco3-2,rce_top,sign-off PASS,16.9,0.0,6.9,0,0,2457.0,release 1.1.1: ECO 3 on release 1.1's top; 36 cells added; 71 nets; frozen 10 of 10; flat 19.2 / 6.8 ps; 181.64 mW; drop 2.21%
+eco3-2,rce_top,sign-off PASS,5.7,0.0,7.7,0,0,2565.6,release 1.2.2: ECO 3 on the grade's top; 36 cells added; 70 nets; frozen 10 of 10; flat 9.7 / 5.5 ps; 190.24 mW; drop 2.30%
+eco3-2,rce_top,sign-off PASS,11.5,0.0,8.0,0,0,2511.7,release 1.3.1: ECO 3 on the derivative's top; 36 cells added; 71 nets; frozen 10 of 10; flat 5.9 / 8.1 ps; 225.59 mW; drop 2.00%
+eco3-2,rce_top,sign-off PASS,25.6,0.0,7.6,0,0,2565.4,release 1.4.2: ECO 3 in metal on release 1.4.1's top; 4 spares; none added removed moved or resized; 43 nets against the spare base; frozen 10 of 10; flat 16.4 / 5.9 ps; 182.11 mW; drop 2.21%

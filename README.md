@@ -9,10 +9,13 @@ in ASAP7 from one RTL as several products. Release 1.1 holds 1,024 flows (256
 a bank) with 29 register-file and SRAM macros at 1.19 GHz. Release 1.2 added a
 speed grade at 1.25 GHz, which release 1.2.1 lays out again on release 1.1's
 pins, and release 1.3 a derivative of 2,048 flows (512 a bank, 45 macros) at
-1.19 GHz. Release 1.4.1 is release 1.1 laid out again
-on release 1.1's pins with spare cells at both levels, and ECO 2, a change of
-the `line_rate` register, made on its top in the metal layers alone. It
-replaces release 1.4, whose pins had moved.
+1.19 GHz. Release 1.4.1 is release 1.1 laid out again on release 1.1's pins
+with spare cells at both levels, and ECO 2, a change of the `line_rate`
+register, made on its top in the metal layers alone. Releases 1.1.1, 1.2.2,
+1.3.1 and 1.4.2 are these four products with ECO 3, which makes the core reset
+clear the class staging register, made on each routed top: with 36 new cells
+on the first three and on four spare cells in the metal layers on release
+1.4.2. They replace releases 1.1, 1.2.1, 1.3 and 1.4.1.
 
 <img src="doc/images/rce_top_final.png" width="480" alt="routed top level">
 
@@ -29,46 +32,47 @@ open items of each release.
 
 ## Targets and results
 
-The figures are those of the signed-off layouts, which run release-7 rebuilt
-from a clean checkout of commit 05bbe9a and signed off again. Those of
-releases 1.1, 1.3 and 1.4.1 equal the layouts of run release-6, and the
-grade's, release 1.2.1, those of runs grade-pins-1 and grade-pins-2. Each cell names the run
-that measured its figure. Bank and top figures are given in that order.
-Figures of paths through the memories and of the memories' power are
-estimates, because the memories are modelled by typical-only views and stated
-figures. Releases gives every target of each product and its run in the
-section of the release.
+The figures are those of the signed-off layouts. The banks' are those of
+releases 1.1, 1.2.1, 1.3 and 1.4.1, whose layouts run release-7 rebuilt and
+signed off, and the tops' those of runs eco3-2, the four ECO 3 tops, which run
+release-8 rebuilt from a clean checkout of commit 14b387a and signed off
+again. Each cell names the run that measured its figure. Bank and top figures
+are given in that order. Figures of paths through the memories and of the
+memories' power are estimates, because the memories are modelled by
+typical-only views and stated figures. Releases gives every target of each
+product and its run in the section of the release.
 
-| target | required | 1.1 | 1.2.1, 1,250 MHz grade | 1.3, 2,048 flows | 1.4.1, spare base with ECO 2 |
+| target | required | 1.1.1 | 1.2.2, 1,250 MHz grade | 1.3.1, 2,048 flows | 1.4.2, spare base with ECO 2 |
 | --- | --- | --- | --- | --- | --- |
 | clock period | 1.19 GHz, grade 1.25 GHz | 0.840 ns (release-2) | 0.800 ns (grade-pins-2) | 0.840 ns (f2048-top-5) | 0.840 ns (spare-base-2) |
-| events and queries a cycle | 1.0 each | 1.0000 (top-signoff-4) | 1.0000 (grade-pins-2) | 1.0000 (f2048-top-5) | 1.0000 (eco2-metal-2) |
-| pacing answer latency | at most 9 cycles | 7 (top-signoff-4) | 7 (grade-pins-2) | 7 (f2048-top-5) | 7 (eco2-metal-2) |
+| staging register after a core reset | cleared | cleared (eco3-2) | cleared (eco3-2) | cleared (eco3-2) | cleared (eco3-2) |
+| events and queries a cycle | 1.0 each | 1.0000 (eco3-2) | 1.0000 (eco3-2) | 1.0000 (eco3-2) | 1.0000 (eco3-2) |
+| pacing answer latency | at most 9 cycles | 7 (eco3-2) | 7 (eco3-2) | 7 (eco3-2) | 7 (eco3-2) |
 | rate loop | at most 18 cycles | 16 (bank-signoff-4) | 16 (grade-pins-1) | 16 (f2048-bank-4) | 16 (spare-base-2) |
-| setup at SS | at least 0 | +24.2, +16.9 ps (release-2) | +24.6, +5.7 ps (grade-pins-1, grade-pins-2) | +25.3, +11.5 ps (f2048-bank-4, f2048-top-5) | +26.7, +25.6 ps (spare-base-2, eco2-metal-2) |
-| hold at FF | at least 0 | +6.7, +6.9 ps (release-2) | +6.5, +7.7 ps (grade-pins-1, grade-pins-2) | +7.8, +8.0 ps (f2048-bank-4, f2048-top-5) | +5.5, +7.6 ps (spare-base-2, eco2-metal-2) |
-| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (release-2) | +9.8, +5.5 ps (grade-pins-2) | +5.9, +8.1 ps (f2048-flat-2) | +16.4, +5.9 ps (eco2-metal-2) |
-| bank ports outside their budget | none, after one rebudget at most | 0 of 68 (rebudget-1) | 0 of 68, the grade's set unchanged (grade-pins-2) | 0 of 68 (f2048-flat-2) | 0 of 68, the release's set (eco2-metal-2) |
-| static drop, both levels added | at most 3% | 2.63% (release-2) | 2.73% (grade-pins-1, grade-pins-2) | 2.29% (f2048-bank-4, f2048-top-5) | 2.63% (spare-base-2) |
-| placed cells | at most 28,000 and 30,000 | 13,530, 16,910 (release-2) | 14,947, 17,715 (grade-pins-1, grade-pins-2) | 15,126, 17,330 (f2048-bank-4, f2048-top-5) | 13,971 and 17,736, with 360 and 1,053 spares (spare-base-2) |
-| pins against release 1.1's | the same in releases 1.2.1 and 1.4.1, by sign-off's frozen check | release 1.1 | the same (grade-pins-1, grade-pins-2) | own interface | the same (spare-base-2, eco2-metal-2) |
+| setup at SS | at least 0 | +24.2, +16.9 ps (release-2, eco3-2) | +24.6, +5.7 ps (grade-pins-1, eco3-2) | +25.3, +11.5 ps (f2048-bank-4, eco3-2) | +26.7, +25.6 ps (spare-base-2, eco3-2) |
+| hold at FF | at least 0 | +6.7, +6.9 ps (release-2, eco3-2) | +6.5, +7.7 ps (grade-pins-1, eco3-2) | +7.8, +8.0 ps (f2048-bank-4, eco3-2) | +5.5, +7.6 ps (spare-base-2, eco3-2) |
+| flat setup at SS, hold at FF | at least 0 | +19.2, +6.8 ps (eco3-2) | +9.7, +5.5 ps (eco3-2) | +5.9, +8.1 ps (eco3-2) | +16.4, +5.9 ps (eco3-2) |
+| bank ports outside their budget | none, after one rebudget at most | 0 of 68, the release's set (eco3-2) | 0 of 68, the grade's set unchanged (eco3-2) | 0 of 68, the derivative's set (eco3-2) | 0 of 68, the release's set (eco3-2) |
+| static drop, both levels added | at most 3% | 2.63% (release-2, eco3-2) | 2.73% (grade-pins-1, eco3-2) | 2.29% (f2048-bank-4, eco3-2) | 2.63% (spare-base-2, eco3-2) |
+| placed cells | at most 28,000 and 30,000 | 13,530, 16,946 (release-2, eco3-2) | 14,947, 17,751 (grade-pins-1, eco3-2) | 15,126, 17,366 (f2048-bank-4, eco3-2) | 13,971 and 17,736, with 360 and 1,053 spares, 12 of the top's used (spare-base-2, eco3-2) |
+| cells of ECO 3 | | 36 added (eco3-2) | 36 added (eco3-2) | 36 added (eco3-2) | 4 spares, no cell added, removed, moved or resized (eco3-2) |
+| pins against release 1.1's | the same in releases 1.1.1, 1.2.2 and 1.4.2 | release 1.1's, by sign-off's frozen check and pins-compare (eco3-2) | the same, by pins-compare (eco3-2) | own interface, the same as release 1.3 (eco3-2) | the same, by sign-off's frozen check and pins-compare (eco3-2) |
 | channels between banks | at most 12 um | 10.8 um (top-signoff-4) | 10.776 to 10.8 um (grade-pins-2) | 10.776 to 10.824 um (f2048-top-5) | 10.776 to 10.8 um (spare-base-2) |
-| engine power at the workload | at most 184 mW in release 1.1 | 181.6 mW (release-2) | 190.2 mW (grade-pins-2) | 225.6 mW (f2048-top-5) | 182.1 mW (eco2-metal-2) |
+| engine power at the workload | at most 184 mW in releases 1.1.1 and 1.4.2 | 181.6 mW (eco3-2) | 190.2 mW (eco3-2) | 225.6 mW (eco3-2) | 182.1 mW (eco3-2) |
 
 ## Status
 
-Release 1.2.1 (commit 05bbe9a) is signed off and replaces release 1.2's
-grade, whose pins had moved (pins-compare-1). It lays out the 1,250 MHz grade
-again on release 1.1's pins, so releases 1.1, 1.2.1 and 1.4.1 share their
-pins at both levels. In run release-7, every level of every product was
-rebuilt from a clean checkout by `make signoff SIGNOFF_ARGS=--release`,
-releases 1.0, 1.1, 1.3 and 1.4.1 came out with the layouts of run release-6,
-all eleven configurations passed sign-off under the release bars,
-sign-off's frozen check held release 1.1's ports, pins, pin order and
-outline at both levels of the grade and of release 1.4.1, flat timing of
-the grade met setup and hold at SS and FF in both modes with every bank port
-inside its unchanged budget set, and all 94 of the project's own steps
-passed with nothing pending.
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 (commit 14b387a) are signed off and
+replace releases 1.1, 1.2.1, 1.3 and 1.4.1. Each is the release before it with
+ECO 3 made on its routed top, so the core reset clears the class staging
+register, which had no reset in every earlier release. The banks, every pin,
+the constraints and the port budgets are those of the releases before.
+Sign-off passed on the four ECO 3 tops with their `frozen` tables (run
+eco3-2), flat timing of each met setup and hold at SS and FF in both modes
+with every bank port inside its product's unchanged set, and release 1.4.2
+took four spare cells and added, removed, moved and resized no cell against
+the spare base. Run release-8, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 14b387a, is the release run of these layouts.
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
@@ -78,9 +82,10 @@ output unchanged and is proved so only at the release's widths. DRC is run on
 a draw of windows. Sign-off compares part of the pacing product and of the
 hop lanes with their netlists by random simulation only, though the
 equivalence proofs pass. The grade's top has 5.7 ps of setup at SS on its
-query inputs alone (9.8 ps flat), and the derivative's flat setup at SS is
+query inputs alone (9.7 ps flat), and the derivative's flat setup at SS is
 5.9 ps on its hop lane. No run reaches the scrubber's wrapped count at full
-width.
+width. The staging run's failure on the released RTL is shown by a make step
+in the four-state simulator only.
 
 ## Building
 
@@ -98,6 +103,7 @@ goes to `build/`.
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
 | `make eco`, `make grade`, `make f2048`, `make spare`, `make metal` | ECO 1, the grade, the derivative, the spare base and ECO 2, each in its own build folder |
+| `make eco3` | ECO 3 on the top of every product, in `build/eco3` |
 
 Releases, Building, lists every other command.
 
