@@ -98,7 +98,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (50 steps, 0 failed, in 36 minutes on a clean clone of commit 14b387a with an empty home folder and read-only limits, beside a release run on the same machine) |
+| `make ci` | the landing checks (50 steps, 0 failed, in 36 minutes on a clean clone of commit 14b387a with an empty home folder, beside a release run on the same machine) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
