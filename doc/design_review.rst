@@ -626,4 +626,5 @@ showed the faults below.
        database.
      - minor
      - Each product's ECO 3 target builds its start layout first.
-     - ``make signoff`` from a clean checkout (run release-8)
+     - ``make signoff`` from a clean checkout built the ECO 3 tops of
+       releases 1.1.1, 1.2.2 and 1.3.1 (run release-8)

@@ -34,9 +34,10 @@ open items of each release.
 
 The figures are those of the signed-off layouts. The banks' are those of
 releases 1.1, 1.2.1, 1.3 and 1.4.1, whose layouts run release-7 rebuilt and
-signed off, and the tops' those of runs eco3-2, the four ECO 3 tops, which run
-release-8 rebuilt from a clean checkout of commit 14b387a and signed off
-again. Each cell names the run that measured its figure. Bank and top figures
+signed off, and the tops' those of run eco3-2, the four ECO 3 tops built and
+signed off at commit d9b8ace, whose stage commit 14b387a keeps. Run release-8
+rebuilt three of them from a clean checkout of commit 14b387a with the same
+final DEFs and signed them off again with the release bars. Each cell names the run that measured its figure. Bank and top figures
 are given in that order. Figures of paths through the memories and of the
 memories' power are estimates, because the memories are modelled by
 typical-only views and stated figures. Releases gives every target of each
@@ -62,8 +63,9 @@ product and its run in the section of the release.
 
 ## Status
 
-Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 (commit 14b387a) are signed off and
-replace releases 1.1, 1.2.1, 1.3 and 1.4.1. Each is the release before it with
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 (commit 14b387a) are signed off, release
+1.4.2 without the release bars, and replace releases 1.1, 1.2.1, 1.3 and
+1.4.1. Each is the release before it with
 ECO 3 made on its routed top, so the core reset clears the class staging
 register, which had no reset in every earlier release. The banks, every pin,
 the constraints and the port budgets are those of the releases before.
@@ -72,7 +74,14 @@ eco3-2), flat timing of each met setup and hold at SS and FF in both modes
 with every bank port inside its product's unchanged set, and release 1.4.2
 took four spare cells and added, removed, moved and resized no cell against
 the spare base. Run release-8, `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit 14b387a, is the release run of these layouts.
+clean checkout of commit 14b387a, passed its first 71 steps with none failed
+and gave SIGNOFF PASS under the release bars on eight of the eleven
+configurations, the ECO 3 tops of releases 1.1.1, 1.2.2 and 1.3.1 among
+them, with layouts equal to those of runs release-7 and eco3-2. It was
+stopped before the spare base and release 1.4.2, whose sign-off under the
+release bars, the hash step, the pin comparison and the hand-off of the run
+are open. Release 1.4.2's top passed sign-off without the release bars (run
+eco3-2).
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
