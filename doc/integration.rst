@@ -470,12 +470,11 @@ Software brings the engine up in this order:
    ``class_high[e]``, with no other class word's write between the two.
 4. Start the feedback and the queries.
 
-Step 3 is a requirement in releases 1.0 to 1.4.1, whose staging register
-keeps its value through a core reset and holds no known value after
-power-up. There a ``class_high[e]`` write must follow its own
-``class_low[e]`` write. Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 clear the
-register at the core reset, so a lone ``class_high[e]`` write takes a low
-half of 0.
+In releases 1.0 to 1.4.1 the staging register keeps its value through a
+core reset and holds no known value after power-up. Releases 1.1.1, 1.2.2,
+1.3.1 and 1.4.2 clear it at the core reset, so there a ``class_high[e]``
+write with no ``class_low`` write since power-up or the core reset takes a
+low half of 0.
 
 Port budgets of the bank
 ------------------------
@@ -1603,8 +1602,8 @@ and flat timing reports differ from the release before, and none of them
 may be mixed with those of another release.
 
 Software sees one change: a ``class_high[e]`` write after power-up or a core
-reset without its own ``class_low[e]`` write takes a low half of 0 (Connecting
-the interfaces).
+reset with no ``class_low`` write since power-up or the core reset takes a low
+half of 0 (Connecting the interfaces).
 
 .. list-table::
    :header-rows: 1
