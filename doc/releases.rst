@@ -48,7 +48,7 @@ checks.
      - 14b387a
      - releases 1.1, 1.2.1, 1.3 and 1.4.1 with ECO 3, the class staging
        register cleared by the core reset, on their tops, replacing them
-     - release-8
+     - release-9
 
 Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2
 --------------------------------------
@@ -171,16 +171,19 @@ layouts are those of the releases before.
      - 71
      - 43, with ECO 2's
 
-Run release-8, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-of commit 14b387a, passed its first 71 steps with none failed and gave
-``SIGNOFF PASS`` with the release bars on ``rce_bank``, ``rce_top``,
-``rce_bank_eco``, ``rce_top_eco3``, ``rce_bank_1250``,
-``rce_top_1250_eco3``, ``rce_bank_f2048`` and ``rce_top_f2048_eco3``. The
-final DEFs that it built equal those of run release-7 and, for the three ECO
-3 tops, run eco3-2. It was stopped at the spare base's bank sign-off, so the
-spare base, release 1.4.2 under the release bars, the hash step, ``make
-pins-compare`` and the hand-off of the four products were not reached in it
-(record Release run of releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2).
+Run release-9, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of commit a03a4bf, which holds the sources of 14b387a with later documents
+and run records, passed 101 steps with none failed in 247 minutes. It gave
+``SIGNOFF PASS`` with the release bars on all eleven configurations, the
+four ECO 3 tops among them, with final DEFs equal to those of runs release-7
+and eco3-2 and the same sign-off figures as eco3-2. ``make pins-compare``
+held the pins of the ECO 3 tops of releases 1.1.1, 1.2.2 and 1.4.2 to release
+1.1's, and the run wrote the hand-off of the four products (record Release
+run of releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2, complete).
+``runs/release-9.layouts.sha256`` holds the hashes of the fifteen final
+layouts, and ``make signoff`` checks against it. An earlier run, release-8
+from commit 14b387a, was stopped after 71 steps (record Release run of
+releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2).
 
 .. image:: images/rce_top_eco3_corner.png
    :width: 60%
@@ -1236,8 +1239,3 @@ These items are open in releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2.
   Sign-off's 5.7 ps on the top is unchanged.
 * The DRC deck checks a draw of windows on each ECO 3 top, and no other draw
   was run on them.
-* Run release-8 was stopped before the spare base and release 1.4.2, so
-  ``rce_bank_spare``, ``rce_top_spare`` and ``rce_top_metal_eco3`` have not
-  been signed off with the release bars at commit 14b387a, and the complete
-  release run, its hash step and hand-off are open. Release 1.4.2's top
-  passed sign-off without the release bars (run eco3-2).

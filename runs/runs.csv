@@ -95,3 +95,4 @@ eco3-2,rce_top,sign-off PASS,5.7,0.0,7.7,0,0,2565.6,release 1.2.2: ECO 3 on the 
 eco3-2,rce_top,sign-off PASS,11.5,0.0,8.0,0,0,2511.7,release 1.3.1: ECO 3 on the derivative's top; 36 cells added; 71 nets; frozen 10 of 10; flat 5.9 / 8.1 ps; 225.59 mW; drop 2.00%
 eco3-2,rce_top,sign-off PASS,25.6,0.0,7.6,0,0,2565.4,release 1.4.2: ECO 3 in metal on release 1.4.1's top; 4 spares; none added removed moved or resized; 43 nets against the spare base; frozen 10 of 10; flat 16.4 / 5.9 ps; 182.11 mW; drop 2.21%
 release-8,all,make signoff --release from a clean checkout; stopped at the spare base's bank sign-off,,,,,,,commit 14b387a; 71 steps passed 0 failed; SIGNOFF PASS with release bars on 8 of 11 configurations (rce_bank rce_top rce_bank_eco rce_top_eco3 rce_bank_1250 rce_top_1250_eco3 rce_bank_f2048 rce_top_f2048_eco3); layouts so far equal release-7 and eco3-2; spare base ECO 2 ECO 3 metal pins-compare hashes and hand-off not reached
+release-9,all,make signoff --release from a clean checkout,,,,,,,commit a03a4bf (release 14b387a with documents); 101 steps passed 0 failed in 247 min; SIGNOFF PASS with release bars on all 11 configurations; layouts equal release-7 and eco3-2; pins-compare passed; hand-off of 1.1.1 1.2.2 1.3.1 1.4.2

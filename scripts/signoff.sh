@@ -147,7 +147,7 @@ done
 step "spare base flat timing fails on a missing instance or check" make --no-print-directory flat-timing-fails GRADE=_spare BUILD=$spare
 step "spare base and release 1.4.2 power and drop by rail" make --no-print-directory spare-power-record
 step "pins of the spare base, ECO 2, the grade and ECO 3 kept from release 1.1" make --no-print-directory pins-compare
-step "layouts of releases 1.0 to 1.4.1 equal to those of run release-7" sha256sum --check runs/release-7.layouts.sha256
+step "layouts of releases 1.0 to 1.4.2 equal to those of run release-9" sha256sum --check runs/release-9.layouts.sha256
 step "hand-off views of every product" make --no-print-directory handoff
 
 for name in "${failures[@]}"; do

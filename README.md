@@ -35,9 +35,10 @@ open items of each release.
 The figures are those of the signed-off layouts. The banks' are those of
 releases 1.1, 1.2.1, 1.3 and 1.4.1, whose layouts run release-7 rebuilt and
 signed off, and the tops' those of run eco3-2, the four ECO 3 tops built and
-signed off at commit d9b8ace, whose stage commit 14b387a keeps. Run release-8
-rebuilt three of them from a clean checkout of commit 14b387a with the same
-final DEFs and signed them off again with the release bars. Each cell names the run that measured its figure. Bank and top figures
+signed off at commit d9b8ace, whose stage commit 14b387a keeps. Run release-9
+rebuilt all of them from a clean checkout of commit a03a4bf, which holds
+14b387a's sources, with the same final DEFs and the same figures, and signed
+them off again with the release bars. Each cell names the run that measured its figure. Bank and top figures
 are given in that order. Figures of paths through the memories and of the
 memories' power are estimates, because the memories are modelled by
 typical-only views and stated figures. Releases gives every target of each
@@ -63,9 +64,8 @@ product and its run in the section of the release.
 
 ## Status
 
-Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 (commit 14b387a) are signed off, release
-1.4.2 without the release bars, and replace releases 1.1, 1.2.1, 1.3 and
-1.4.1. Each is the release before it with
+Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.2 (commit 14b387a) are signed off and
+replace releases 1.1, 1.2.1, 1.3 and 1.4.1. Each is the release before it with
 ECO 3 made on its routed top, so the core reset clears the class staging
 register, which had no reset in every earlier release. The banks, every pin,
 the constraints and the port budgets are those of the releases before.
@@ -73,15 +73,12 @@ Sign-off passed on the four ECO 3 tops with their `frozen` tables (run
 eco3-2), flat timing of each met setup and hold at SS and FF in both modes
 with every bank port inside its product's unchanged set, and release 1.4.2
 took four spare cells and added, removed, moved and resized no cell against
-the spare base. Run release-8, `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit 14b387a, passed its first 71 steps with none failed
-and gave SIGNOFF PASS under the release bars on eight of the eleven
-configurations, the ECO 3 tops of releases 1.1.1, 1.2.2 and 1.3.1 among
-them, with layouts equal to those of runs release-7 and eco3-2. It was
-stopped before the spare base and release 1.4.2, whose sign-off under the
-release bars, the hash step, the pin comparison and the hand-off of the run
-are open. Release 1.4.2's top passed sign-off without the release bars (run
-eco3-2).
+the spare base. Run release-9, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit a03a4bf (release 14b387a with documents and run
+records), passed 101 steps with none failed in 247 minutes: SIGNOFF PASS
+under the release bars on all eleven configurations, the four ECO 3 tops
+among them, layouts equal to those of runs release-7 and eco3-2, pins kept
+from release 1.1, and the hand-off of the four products.
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
@@ -107,7 +104,7 @@ goes to `build/`.
 | --- | --- |
 | `make` | every product to GDS, with its hand-off views in `build/handoff/` |
 | `make signoff` | every product rebuilt to GDS, `signoff` on all eleven configurations, and the own checks |
-| `make ci` | the landing checks (50 steps, 0 failed, in 36 minutes on a clean clone of commit 14b387a with an empty home folder, beside a release run on the same machine) |
+| `make ci` | the landing checks (50 steps, 0 failed, in 36 minutes on a clean clone of commit a03a4bf with an empty home folder, beside a release run on the same machine) |
 | `make gds LEVEL=rce_bank`, `make gds LEVEL=rce_top` | one level to GDS, the top on the bank's views |
 | `make own-checks` | the targets that `signoff` does not measure |
 | `make sim LEVEL=...` | every bench run in the four-state simulator |
