@@ -77,8 +77,9 @@ the spare base. Run release-9, `make signoff SIGNOFF_ARGS=--release` from a
 clean checkout of commit a03a4bf (release 14b387a with documents and run
 records), passed 101 steps with none failed in 247 minutes: SIGNOFF PASS
 under the release bars on all eleven configurations, the four ECO 3 tops
-among them, layouts equal to those of runs release-7 and eco3-2, pins kept
-from release 1.1, and the hand-off of the four products.
+among them, layouts equal to those of runs release-7 and eco3-2, the pins of
+releases 1.1.1, 1.2.2 and 1.4.2 kept from release 1.1, and the hand-off of the
+four products.
 
 No check fails, and the items left open are listed in Releases, Open items. A
 few scrubber mutants, and one of the derivative's clock gate enables, survive
